@@ -1,6 +1,7 @@
 # Clock tree, timing repair at both corners
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/hold_classes.tcl
 
 read_db $results/place.odb
 read_design_constraints
@@ -56,10 +57,13 @@ foreach pin $macro_pins {
     [expr {[get_property [get_pins $pin] arrival_max_rise] / 1.05 - $mean}]]
 }
 
-# repair
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+
+# Hold is only reported here and repaired on the global routes.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+report_hold_classes $results/cts_hold_classes.rpt 10
 detailed_placement
 check_placement -verbose
 global_connect

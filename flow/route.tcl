@@ -1,6 +1,7 @@
 # Global route, repair on the routes, detailed route, fillers
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/hold_classes.tcl
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -13,15 +14,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global route
 global_route -congestion_report_file $results/route_congestion.rpt -verbose
+
+# From here the estimates follow the extraction rules. With the kit's plain
+# wire values, hold at the fast corner read up to 12 ps better on the global
+# routes than on the extracted wires, which is why repair had to keep 15 ps
+# in hand.
+set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -global_routing
 write_stage_summary global_route
 
 # repair on the global routes
 repair_design
 repair_timing -setup -setup_margin 5
-# Hold at the fast corner loses about 5 ps from global routes to extracted
-# wires, so the margin here is wider than after the tree.
-repair_timing -hold -hold_margin 15
+# Hold is repaired here first, on the routes, since repair after the tree
+# worked on placement estimates that the routes moved by up to 24 ps.
+report_hold_classes $results/global_route_hold_classes.rpt 8
+repair_timing -hold -hold_margin 8
 # Hold buffers on the shared input nets of the PHY ports cost their setup
 # slack, so setup gets a second pass.
 repair_timing -setup -setup_margin 5
@@ -46,6 +54,13 @@ filler_placement $fillers
 global_connect
 
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+# What hold misses on the extracted wires is mended on them, and the changed
+# nets are routed again.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extraction
+report_hold_classes $results/route_hold_classes.rpt 6
+repair_routed_timing -rounds 2 -hold_margin 6 -extract_args $extraction
 detailed_route -check_only -output_drc $results/route_drc_check.rpt
 set report [open $results/route_drc_check.rpt]
 set drc_count [regexp -all {violation type} [read $report]]
@@ -56,7 +71,7 @@ write_def $results/route.def
 write_verilog $results/route.v
 
 # timing on extracted wires, after the database is written
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing {*}$extraction
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
   -scenes slow > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \

@@ -8,6 +8,8 @@
 # low, sits where a chain passes from clk_reg to clk. SDFH has only QN, so
 # every flop inverts.
 
+source [file dirname [info script]]/scan_chains.tcl
+
 set chain_count 16
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -143,24 +145,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $chain: $length flops[expr {[llength $cells] > $length ? ", one lockup latch" : ""}]"
 }
 
-# chain description for the shift simulation, scan_in end first, with the
-# netlist's names (no escapes)
-proc json_string {text} {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
-
-set chains_json {}
-foreach entry $description {
-  lassign $entry chain cells
-  set cells_json {}
-  foreach cell $cells {
-    lassign $cell inst kind branch
-    lappend cells_json [format {{"instance": %s, "kind": "%s", "clock": "%s", "inverting": %s}} \
-      [json_string [string map {\\ {}} [$inst getName]]] $kind $branch [expr {$kind eq "flop" ? "true" : "false"}]]
-  }
-  lappend chains_json [format "    {\"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d,\n     \"cells\": \[\n      %s\n     \]}" \
-    $chain $chain [llength [lsearch -all -index 1 $cells flop]] [join $cells_json ",\n      "]]
-}
-set file [open $results/scan_chains.json w]
-puts $file "{\n  \"scan_enable\": \"scan_en\",\n  \"chains\": \[\n[join $chains_json ",\n"]\n  \]\n}"
-close $file
+write_scan_chains $results/scan_chains.json $description
