@@ -6,7 +6,7 @@ PNR_THREADS ?= 8
 PNR_SDC := constraints/func.sdc
 PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
 
 # The thread count is fixed, so that runs repeat on any machine.
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \

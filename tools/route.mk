@@ -1,7 +1,7 @@
 # Clock tree, routing and GDS with laypnr, included by the top Makefile
 
-CTS_SCRIPTS := flow/corners.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/corners.tcl flow/route.tcl
+CTS_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/hold_classes.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
+ROUTE_SCRIPTS := flow/corners.tcl flow/route.tcl flow/hold_classes.tcl
 
 # Scan enable stays free in these stages, so that hold repair sees the shift
 # paths too.
@@ -16,7 +16,7 @@ $(FLOW_DIR)/cts.inputs: FORCE | $(FLOW_DIR)/place.odb
 	$(call content_stamp,$(FLOW_DIR)/place.odb $(PNR_COMMON) $(CTS_SCRIPTS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
-	rm -f $@ $(FLOW_DIR)/cts.def
+	rm -f $@ $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_scan_chains.json
 	$(ROUTE_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 	@cat $(FLOW_DIR)/cts_summary.txt

@@ -5,7 +5,7 @@
 # default of its own, so only a value from the command line or the
 # environment counts here.
 SCAN_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(FLOW_DIR)/route.v)
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+SCAN_CHAINS ?= $(FLOW_DIR)/cts_scan_chains.json
 SCAN_DIR := build/scan-sim
 SCAN_BAD_DIR := build/scan-sim-bad
 SCAN_BAD_CASES := tests/cases/scan_bad
