@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all check-floorplan check-targets own-checks signoff test ci
+.PHONY: all check-floorplan check-targets size-breakdown own-checks signoff test ci
 all: place
 
 SIGNOFF_CORES ?=
@@ -20,6 +20,17 @@ check-floorplan: $(FLOW_DIR)/place.odb
 check-targets: $(FLOW_DIR)/route.odb
 	python3 scripts/check_targets.py --self-test tests/cases/targets_bad
 	python3 scripts/check_targets.py $(FLOW_DIR)
+
+# Placed instances by class, on a layout that is already built. The files are
+# checked by hand, so that this target never starts a rerun of the flow.
+SIZE_DEF ?= $(FLOW_DIR)/final.def
+SIZE_SUMMARY ?= $(dir $(SIZE_DEF))route_summary.txt
+size-breakdown:
+	@for file in $(SYNTH_NETLIST) $(SIZE_DEF) $(SIZE_SUMMARY); do \
+	  test -s $$file || { echo "size-breakdown: $$file is missing, build the layout first"; exit 1; }; \
+	done
+	python3 scripts/size_breakdown.py --self-test tests/cases/size_bad
+	python3 scripts/size_breakdown.py --netlist $(SYNTH_NETLIST) --def $(SIZE_DEF) --summary $(SIZE_SUMMARY) --hold-classes
 
 test:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-bench
