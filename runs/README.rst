@@ -13,6 +13,7 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-24 frozen outline  sign-off      +24.7    0      +11.3 (FF) 0        0         89,165
 2026-12-24 PHY at 65%      detailed      -5.7     -28.9  +3.4 (FF)  0        not run   89,375
 2026-12-24 setup again     sign-off      +48.7    0      +6.3 (FF)  0        0         89,367
+2026-12-24 hold by class   sign-off      +24.7    0      +9.0 (FF)  0        0         86,368
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -23,7 +24,8 @@ sign-off's is against the base 55%. The DRC column counts sign-off's judged mark
 sampled windows, and the router reported no violation in any routed run. The
 cell counts are standard cells after routing, macros and taps aside.
 
-The records: first full flow (2026-12-24-first-route.rst) and sign-off of the
-frozen RTL (2026-12-24-signoff.rst). runs/signoff.csv holds the main figures
+The records: first full flow (2026-12-24-first-route.rst), sign-off of the
+frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
+(2026-12-24-hold-closure.rst, commit 2db696a). runs/signoff.csv holds the main figures
 of the last whole sign-off, written by ``signoff run --record``, and the
 sign-off's record check compares later runs with it.

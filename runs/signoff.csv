@@ -2,15 +2,15 @@ name,figure,value
 bayamo_tbp,bench_cycles,20709
 bayamo_tbp,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp,bench_trigger_to_psdu_cycles,12
-bayamo_tbp,cell_area_um2,13180.3
+bayamo_tbp,cell_area_um2,12929.9
 bayamo_tbp,core_area_um2,34357.5
 bayamo_tbp,die_area_um2,36011
 bayamo_tbp,excepted_endpoints,0
 bayamo_tbp,exceptions,2
-bayamo_tbp,hold_slack_ns,0.006261
+bayamo_tbp,hold_slack_ns,0.008993
 bayamo_tbp,period_ns,0.909
-bayamo_tbp,power_mw,142.032
-bayamo_tbp,setup_slack_ns,0.048708
+bayamo_tbp,power_mw,141.999
+bayamo_tbp,setup_slack_ns,0.024726
 bayamo_tbp,synth_cells,76707
 bayamo_tbp,timed_endpoints,68802
-bayamo_tbp,wire_length_um,759348
+bayamo_tbp,wire_length_um,786773
