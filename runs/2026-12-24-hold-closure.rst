@@ -1,5 +1,5 @@
 Closure of the base: hold repair by class, 2026-12-24
-====================================================
+=====================================================
 
 The base signed off on commit 7571392 with 5,089 hold buffers, 5.7% of the
 standard cells, and only +6.3 ps of hold at FF, which left the ECO little

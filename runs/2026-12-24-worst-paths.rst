@@ -1,5 +1,5 @@
 Worst paths of the closed base, 2026-12-24
-=========================================
+==========================================
 
 These are the worst paths of the base that the ECO starts from, in the whole
 sign-off of commit 2db696a (run record "Closure of the base: hold repair by
@@ -13,28 +13,66 @@ sign-off for every other class below.
 Setup at SS, functional mode
 ----------------------------
 
-======================= ========= ==================================================== ============================================================
-Class                   Slack     Path                                                 Limit and next step
-======================= ========= ==================================================== ============================================================
-Register to register    +24.7 ps  budget ``symbols_q[1]`` to ``high_product_q[17]``,     A multiply of the budget unit in one stage. Next: retime it
-                                  link 1                                               into the unit's spare cycles (an RTL change, after the freeze).
-Solver                  +36.9 ps  budget ``budget[3]`` to ``u_solver.fit_q[88]``,       The budget fans out to 96 comparators. Next: a copy of the
-                                  link 2                                               budget register per candidate.
-Macro read              +403.8 ps ``u_desc.u_macro/rd_out[4]`` to ``held_q[4]``         Clock-to-output of the 32x46 macro, 240 ps derated. Ample.
-Macro write             +176.8 ps ``u_solver.win_ac[0]`` to ``u_image.u_macro/ce_in``    The winner's AC selects the enables of the link's macros.    
-PHY input (55%)         +111.3 ps ``phy0_psdu_ready`` to ``skid_data_q[72]``            Ready fans out to the enables of the 73 pin registers. At the
-                                                                                       after-ECO 65% this is +20.4 ps, and +27.8 ps in the flow.
-PHY output (55%)        +153.3 ps ``out_data[22]`` to ``phy0_psdu_data[22]``            Pin register straight to the pin.
-DMA input (45%)         +44.9 ps  ``dma2_tvalid`` to ``u_beat_pin.skid_data_q[14]``     Two gates of valid qualification, a fan-out to 73 enables and
-                                                                                       a hold buffer. At 50% with the base pins this is -0.6 ps
-                                                                                       (-2.6 ps in the flow), which the ECO must mend.
-DMA output (45%)        +124.5 ps ``u_cmd_pin.out_data[48]`` to ``dma2_cmd_data[48]``  Pin register straight to the pin, across link 2's macros.
-QM input (40%)          +90.9 ps  ``qm_report_ready`` to ``u_report.u_pin.out_data[51]`` Ready fans out to the report pin registers.
-QM output (40%)         +232.9 ps ``qm_ac_open[5]`` to ``qm1_ac_open[1]``              Pin register straight to the pin.
-Register file           +119.7 ps ``u_regs.link_cfg_q[1]`` to ``u_solver.fit_q[82]``   ``clk_reg`` to ``clk``, a configuration bit into the fit logic.
-AXI4-Lite input (50%)   +561.4 ps ``axil_wvalid`` to ``u_regs.w_data_q[27]``            Half of ``clk_reg``'s 1.818 ns period.
-AXI4-Lite output (50%)  +613.9 ps ``u_regs.axil_rdata[8]`` to ``axil_rdata[8]``         Pin register straight to the pin.
-======================= ========= ==================================================== ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 40
+
+   * - Class
+     - Slack
+     - Path
+     - Limit and next step
+   * - Register to register
+     - +24.7 ps
+     - budget ``symbols_q[1]`` to ``high_product_q[17]``, link 1
+     - A multiply of the budget unit in one stage. Next: retime it into the unit's spare cycles (an RTL change, after the freeze).
+   * - Solver
+     - +36.9 ps
+     - budget ``budget[3]`` to ``u_solver.fit_q[88]``, link 2
+     - The budget fans out to 96 comparators. Next: a copy of the budget register per candidate.
+   * - Macro read
+     - +403.8 ps
+     - ``u_desc.u_macro/rd_out[4]`` to ``held_q[4]``, link 0
+     - Clock-to-output of the 32x46 macro, 240 ps derated. Ample.
+   * - Macro write
+     - +176.8 ps
+     - ``u_solver.win_ac[0]`` to ``u_image.u_macro/ce_in``, link 0
+     - The winner's AC selects the enables of the link's macros.
+   * - PHY input (55%)
+     - +111.3 ps
+     - ``phy0_psdu_ready`` to ``skid_data_q[72]``
+     - Ready fans out to the enables of the 73 pin registers. At the after-ECO 65% this is +20.4 ps, and +27.8 ps in the flow.
+   * - PHY output (55%)
+     - +153.3 ps
+     - ``out_data[22]`` to ``phy0_psdu_data[22]``
+     - Pin register straight to the pin.
+   * - DMA input (45%)
+     - +44.9 ps
+     - ``dma2_tvalid`` to ``u_beat_pin.skid_data_q[14]``
+     - Two gates of valid qualification, a fan-out to 73 enables and a hold buffer. At 50% with the base pins this is -0.6 ps (-2.6 ps in the flow), which the ECO must mend.
+   * - DMA output (45%)
+     - +124.5 ps
+     - ``u_cmd_pin.out_data[48]`` to ``dma2_cmd_data[48]``
+     - Pin register straight to the pin, across link 2's macros.
+   * - QM input (40%)
+     - +90.9 ps
+     - ``qm_report_ready`` to ``u_report.u_pin.out_data[51]``
+     - Ready fans out to the report pin registers.
+   * - QM output (40%)
+     - +232.9 ps
+     - ``qm_ac_open[5]`` to ``qm1_ac_open[1]``
+     - Pin register straight to the pin.
+   * - Register file
+     - +119.7 ps
+     - ``u_regs.link_cfg_q[1]`` to ``u_solver.fit_q[82]``
+     - ``clk_reg`` to ``clk``, a configuration bit into the fit logic.
+   * - AXI4-Lite input (50%)
+     - +561.4 ps
+     - ``axil_wvalid`` to ``u_regs.w_data_q[27]``
+     - Half of the 1.818 ns period of ``clk_reg``.
+   * - AXI4-Lite output (50%)
+     - +613.9 ps
+     - ``u_regs.axil_rdata[8]`` to ``axil_rdata[8]``
+     - Pin register straight to the pin.
 
 In scan shift the worst setup slack at SS is +2,305 ps, from ``scan_lockup_0``
 to ``g_link[0].u_trigger.trig_data[13]`` (SI), half a 5 ns period through the
