@@ -6,10 +6,11 @@ ordinary operation, limits, errors and mode changes, and the budgets across
 boundaries and corners. Every fault below was shown with a failing case, and
 the plan was changed before the specification was written. Runs are named by
 their testbench run (``+test=NAME``), by the sign-off check or by the
-project's own check that covers them. An entry marked passes has passed in the
-whole sign-off run of the run record "Sign-off of the frozen RTL": the bench runs in
-the testbench, in sign-off's gate-level simulation and in the four-state
-simulator (``make xcheck``), and the named checks on the routed block.
+project's own check that covers them, and by the title of the run record that
+shows them. An entry marked passes has passed in the whole sign-off run of the
+run record "Sign-off of the frozen RTL": the bench runs in the testbench, in
+sign-off's gate-level simulation and in the four-state simulator
+(``make xcheck``), and the named checks on the routed block.
 
 Plan review
 -----------
@@ -73,9 +74,10 @@ Plan review
      - high
      - The divider is reset only while both resets are asserted, with the gate
        held open. Both synchronizers run on ``clk``.
-     - Four-state simulation after reset (own script), ``+test=reset_core``
-       with AXI4-Lite traffic, ``+test=reset_reg``, ``+test=reset_both``.
-       Passes.
+     - Every bench run in the four-state simulator from unknown registers
+       (``make xcheck``, 12 of 12 in the run record "Sign-off of the frozen
+       RTL"), ``+test=reset_core`` with AXI4-Lite traffic,
+       ``+test=reset_reg``, ``+test=reset_both``. Passes.
    * - 6
      - Write 5 to a register and assert the register reset alone with no
        traffic. The gate stays closed, the synchronous reset never acts, and
@@ -109,7 +111,9 @@ Plan review
      - Each slice stacks its four image macros two deep in two mirrored
        columns around one 10 um channel (about 43 x 84 um).
      - Floorplan script and the floorplan check script (keep-outs, macro
-       orientation), sign-off ``macros`` and ``placement``. Passes.
+       orientation), sign-off ``macros`` and ``placement``, in the final run
+       of the run record "Sign-off of the frozen RTL" (commit 7571392).
+       Passes.
    * - 10
      - The port budgets leave no room for clock insertion delay. With 0.33 ns
        of it the PHY outputs fail by 60 ps in the base and by 150 ps after
@@ -119,10 +123,13 @@ Plan review
        insertion delay cancels, and the port registers must stay within the
        skew bar. The ``clk`` pin moved to the middle of the south edge. The
        base is also timed at the after-ECO budgets before the ECO.
-     - Sign-off ``sdc``, ``clocks`` (skew at port registers) and ``slack``
-       in the base and ECO configurations, and ``make eco-budgets`` on the
-       routed base. Passes in the base, and the routed base meets the
-       after-ECO budgets. The ECO configuration is not built yet.
+     - Sign-off ``sdc``, ``clocks`` (skew at port registers) and ``slack``,
+       and ``make eco-budgets`` on the routed base, in the run record
+       "Closure of the base: hold repair by class" (commit 2db696a, port
+       registers within 26.8 ps), then the same sign-off checks in the ECO
+       configuration. Passes in the base. The routed base meets the PHY's
+       after-ECO budget (+27.8 ps in the flow), and its DMA inputs miss 50%
+       by 2.6 ps at the base pins, which the ECO must mend.
    * - 11
      - Under a frozen tree a DMA pin register moved 105 um toward its new pin
        hangs 15 fF of clock wire on its old leaf. Ten of them push the leaf's
@@ -130,16 +137,19 @@ Plan review
      - medium
      - The pin registers stay. The ECO pins go to y = 40 to 77 um on M4 and
        M6, so each pin net stays under about 65 um with one buffer.
-     - ECO run (changed-cell count), sign-off ``frozen`` and ``slack`` in
-       the ECO configuration. Not run yet, because the ECO is not built.
+     - The ECO run (record to come), with its changed-cell count and
+       sign-off ``frozen`` and ``slack`` in the ECO configuration. Not run
+       yet, because the ECO is not built.
    * - 12
      - Hold at the macro inputs at the fast corner needs 0.063 ns against
        about 0.045 ns of clock-to-output, on about 1,500 inputs, which would
        take 1,500 to 3,000 delay cells in the channels.
      - medium
      - The macros are clocked about 30 ps early on their own branch.
-     - Sign-off ``slack`` (hold at the fast corner), hold-buffer count in the
-       routed run record. Passes.
+     - Sign-off ``slack`` (hold at the fast corner, +9.0 ps) in the run
+       record "Closure of the base: hold repair by class" (commit 2db696a),
+       with 84 hold buffers at macro inputs, counted by
+       ``make size-breakdown``. Passes.
    * - 13
      - The kit's macro model drives X when the macro is not enabled. A model
        that holds its output would let a framer that relies on the hold pass
@@ -155,14 +165,17 @@ Plan review
      - low
      - M9 straps at about 30 um per net and one M9 strap of each net across
        every 256x64 macro.
-     - Sign-off ``grid`` and ``ir``. Passes.
+     - Sign-off ``grid`` and ``ir`` in the run record "Sign-off of the
+       frozen RTL" (1.98% static IR drop). Passes.
    * - 15
      - The scan plan gave 16 chains without their length or load time.
      - low
      - 16 chains of about 1,250 flops, 6.25 us per load at 200 MHz, lockup
        latches between clock branches.
-     - Scan shift simulation through every chain (own script), floorplan
-       check script (chain count). Passes.
+     - Scan shift simulation through every chain in the scan testbench
+       ``tbp_scan_tb`` (``make scan-sim``), floorplan check script (chain
+       count), both in the run record "Sign-off of the frozen RTL" (16
+       chains of 1,009 or 1,010 flops). Passes.
 
 The budgets that were recomputed without finding a fault are the area and
 outline (about 35,400 um2, 230 x 155 um), the pins per edge, the one-cycle fit

@@ -392,7 +392,8 @@ of macros, at 62% utilization and 3:2, in whole multiples of 8 rows (2.16 um)
 in height and of 0.432 um in width. The core then starts at 62.0%, with an
 aspect ratio of 1.503. The floorplan script now holds
 these sizes as constants. The table below is the first estimate from before
-synthesis, kept for the reasoning that placed the macros.
+synthesis, kept for the reasoning that placed the macros. Its 80,000 cells are
+superseded by the measured size at the end of this section.
 
 ===================================================== ===============
 Item                                                  Area (um2)
@@ -451,6 +452,56 @@ That is 1,268 signal pins. North and south pins use the vertical layers M5 and
 M7, west pins the horizontal layers M4 and M6. The densest edge is the north
 one, with 426 pins in about 77 um, or 0.18 um per pin over two layers. Signals
 are routed on M1 to M7, and M8 and M9 carry only power.
+
+Measured size
+~~~~~~~~~~~~~
+
+The routed base holds 86,368 cells and 24 macros, so the planned size is now
+about 86,400 cells rather than 80,000. Cells are counted as the flow counts
+them, without taps, fillers and decaps. The figures are from the base
+sign-off of commit 2db696a, recorded in runs/signoff.csv (run record "Closure
+of the base: hold repair by class"). Synthesis gave 76,707 cells, and the
+layout steps added the rest. The block has 16,157 flops where about 20,000
+were expected, and 16,152 of them are scan flops, in chains of 1,009 or
+1,010. ENTRIES stays 24 and the RTL stays frozen, so this is the size that
+the block keeps.
+
+=================================== ========== ======================================
+Class                               Cells      Added by
+=================================== ========== ======================================
+Logic from synthesis                75,488     Synthesis, with the 16,152 scan flops
+                                               that replaced their plain flops after
+                                               the floorplan
+Clock gates                         17         Synthesis (instances in the RTL)
+Clock tree buffers                  703        Clock tree synthesis
+Port buffers                        1,224      Buffering of the ports, 663 inputs and
+                                               561 outputs
+Repair buffers and inverters        5,749      Design and setup repair, 101 of them
+                                               for slew
+Logic rebuilt by repair             967        Setup repair
+Hold buffers                        2,200      Hold repair, all of them ``BUF`` cells
+Lockup latch and ``scan_out`` gates 17         Scan stitching, 1 latch and 16 AND gates
+Tie cells                           3          Tie cell split at the floorplan
+Cells                               86,368
+Macros                              24
+Tap cells                           6,491      Not counted as cells
+Fillers and decaps                  94,275     45,854 fillers and 48,421 decaps, not
+                                               counted as cells
+=================================== ========== ======================================
+
+Repair also resized 2,731 of the synthesized cells and moved 28,735 to another
+threshold voltage, 14,388 flops among them. Of the synthesized netlist, 1,202
+instances are gone, most of them taken out or rebuilt by repair. The others
+are the 16 buffers that held ``scan_out`` low until the chains were stitched,
+and the one tie cell, which the floorplan split into one for each load. The
+signed-off base before the hold work (commit 7571392) had 89,367 cells, 5,089
+of them hold buffers.
+
+``make size-breakdown`` prints this table from the synthesized netlist and the
+routed DEF, with the hold buffers sorted by the loads they reach. It fails on
+any instance that no class takes, and when its total differs from the flow's
+cell count. Another layout is given as
+``make size-breakdown SIZE_DEF=build/eco/final.def``.
 
 Power grid
 ----------
