@@ -46,3 +46,4 @@ signoff: own-checks gds
 include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/views.mk

@@ -1,153 +1,295 @@
 Bayamo-TBP integration notes
 ============================
 
-``bayamo_tbp`` is one hardened block in ASAP7 of 231.552 x 155.52 um, timed
-at 1.1 GHz on a single clock pin, with 1,268 signal pins on three edges and
-its supply on M9 straps.
-It serves three links toward the PHY, one TX DMA and one queue manager, and
-holds its registers behind an AXI4-Lite slave. This note gives what the chip
-top must provide around it. The port behaviour is specified in the interface
-document, and the reasons for the numbers below are in the plan.
-
-Clocks
-------
-
-The top drives ``clk`` only, at up to 1.1 GHz, to the pin in the middle of the
-south edge. The register clock ``clk_reg`` (550 MHz) is divided inside and is
-not available outside. The block drives ``clk_reg_phase`` instead, a register
-output on ``clk`` that is high in each ``clk`` cycle ending with a rising
-edge of ``clk_reg``.
-
-The AXI4-Lite master must run on exactly those ``clk`` edges. It can either
-run on ``clk`` with ``clk_reg_phase`` as its clock enable, or on a clock that
-the top gates from ``clk`` with ``clk_reg_phase`` as the gate enable. The two
-clocks then share edges and the AXI4-Lite paths are timed as synchronous. A
-master on a 550 MHz clock of its own could run on the other ``clk`` edges,
-depending on when each reset ended, and would then lose half of its budget.
-
-While both resets are asserted the register clock runs at the ``clk`` rate
-and ``clk_reg_phase`` is high in every cycle. The master should be held in
-reset for that time.
-
-Resets
-------
-
-============ ====================== ==========================================
-Reset        Alone                  Notes
-============ ====================== ==========================================
-rst_n        Resets the links, the  Registers and AXI4-Lite keep working.
-             DMA and PHY ports, the Counters read zero while it is asserted.
-             report path and every
-             counter
-reg_rst_n    Resets the AXI4-Lite   The core keeps working, with LINK_CFG
-             slave and the RW       back at its reset value.
-             registers
-============ ====================== ==========================================
-
-Each reset must be held low for at least 8 ``clk`` cycles with ``clk``
-running. At power-up both should be asserted together, because the register
-clock divider is reset only while both are low. Both pins are synchronized
-inside, for assertion and release, so they can come from any source. The
-ready outputs rise within 8 ``clk`` cycles of the release on the core ports
-and within 12 on the register port. A transfer that completes at the edge
-where a port closes is lost with the reset (interface document, section
-Resets).
-
-The TX DMA channel and the queue manager state that serve the block must share
-its core reset. On a core reset the block forgets its outstanding DMA reads. A
-late beat of one of them would be taken as data of the next read of its kind,
-so the DMA channel must discard those reads with the same reset. The QM must
-treat every descriptor that has no report as not staged.
-
-Pins and port budgets
----------------------
-
-Every port is registered at its pin. The budgets are the share of the
-period that the top may use outside the block. They are measured from the
-mean clock arrival at the block's port registers, and the block's Liberty view
-gives them against the ``clk`` pin with the insertion delay included. Inputs
-are assumed to be driven by ``BUFx2_ASAP7_75t_R`` or stronger, and outputs to
-see at most 5 fF.
-
-================================= ======== ============= ======= =========
-Ports                             Clock    Edge          Base    ECO
-================================= ======== ============= ======= =========
-``phy*`` trigger and PSDU         clk      South         55%     65%
-``dma*`` command and stream       clk      North (base), 45%     50%
-                                           east (ECO)
-``qm*`` descriptors, ``ac_open``  clk      West          40%     40%
-``qm_report_*``                   clk      West          40%     40%
-``axil_*``                        clk_reg  West          50%     50%
-Resets, ``clk_reg_phase``, scan   clk      West          40%     40%
-================================= ======== ============= ======= =========
-
-North and south pins are on M5 and M7, east and west pins on M4 and M6. The
-block routes its signals on M1 to M7, and M8 and M9 carry its power grid. The
-supply pins are the M9 straps. The block's static IR drop is held to 3% of the
-supply (18.9 mV at 0.63 V) from those straps inward, so the drop of the top
-grid down to them must be budgeted at the top on top of it.
-
-Scan
-----
-
-The block has 16 scan chains of about 1,250 flops each, on ``scan_in[15:0]``
-and ``scan_out[15:0]``, with ``scan_en`` as the shift enable. Shift is timed
-at 200 MHz, so a load takes about 6.25 us. The lockup latches between clock
-branches are inside the block. ``scan_en`` must be
-held low in functional operation, and ``scan_out`` is then forced low. While
-``scan_en`` is high every clock gate is open, ``clk_reg`` equals ``clk`` and
-the internal resets follow the reset pins without the synchronizers.
-
-TX DMA and queue manager
-------------------------
-
-The full contract is in the interface document (section DMA contract). In
-short, the DMA serves each link's tail reads ahead of its staging reads,
-accepts at least ENTRIES tail commands per link without lowering ready,
-returns the first beat of a tail read within 192 cycles of its command, and
-then sends one beat per cycle while ``tready`` is high. A DMA that misses the
-bound does not stall the PHY. The PSDU keeps its length and the report sets
-``underrun``.
-
-The queue manager offers descriptors only for an AC whose ``ac_open`` bit is
-high, and after each report offers again every MPDU of that AC past the
-reported ``mpdus_sent``. A descriptor that arrives for a closed AC is dropped
-and counted, so it must be offered again.
+``bayamo_tbp`` builds the PSDU of a trigger-based response PPDU for a Wi-Fi 7
+client on three links, from A-MPDUs that it stages ahead of each trigger. It is
+one hardened ASAP7 block of 231.552 x 155.52 um with 24 SRAM macros inside,
+clocked at 1.1 GHz from a single pin. It talks to the PHY, one TX DMA and one
+queue manager (QM), and holds its registers behind an AXI4-Lite slave. Every
+port is registered at its pin. The port behaviour is specified in the
+interface document (Bayamo-TBP interface), and the reasons for the numbers
+below are in the specification (Bayamo-TBP specification).
 
 Revisions
 ---------
 
-Both revisions ship, with the same RTL and the same function.
+Both revisions ship, with the same RTL and the same function. They differ
+only in where the TX DMA pins are and in the port budgets that they meet.
 
-========= ================================= ================================
-Revision  DMA pins                          For
-========= ================================= ================================
-Base      North edge, eastern third         Today's top floorplan
-ECO       East edge, y = 40 to 77 um        The revised top floorplan
-========= ================================= ================================
+========= ========================================== ===========================
+Revision  TX DMA pins                                For
+========= ========================================== ===========================
+Base      North edge, eastern end                    Today's top floorplan
+ECO       East edge, lower half (y = 40 to 77 um)    The revised top floorplan
+========= ========================================== ===========================
 
-The ECO revision is made from the routed base by a script, with the clock
-tree frozen and at most 2% of the standard cells changed. It is proved
+The ECO revision is made by a script on the routed base database. The clock
+tree is frozen, no flop is added or removed, the macros stay in place and at
+most 2% of the standard cells are added, resized or moved. It is proved
 equivalent to the same RTL, and its clock network matches the base cell for
-cell. Only the ECO revision gives the PHY 65% of the period outside, so the
-top must use the views of the revision that matches its floorplan.
+cell. Use the views of the revision that matches the top's floorplan, because
+only the ECO revision gives the PHY and the TX DMA the larger budgets.
 
-Views
+Pins
+----
+
+Signal pins lie on the die edge. North and south pins are on M5 and M7, east
+and west pins on M4 and M6. Positions are pin centres, with x counted from the
+west edge and y from the south edge of the die.
+
+Base revision:
+
+=============================== ===== ====== ===================== =====
+Interface                       Edge  Layers Along the edge (um)   Pins
+=============================== ===== ====== ===================== =====
+PHY link 0 (``phy0_*``)         South M5, M7 x = 22.2 to 77.2      141
+PHY link 1 (``phy1_*``)         South M5, M7 x = 91.3 to 146.7     141
+PHY link 2 (``phy2_*``)         South M5, M7 x = 160.3 to 171.1    141
+``clk``                         South M5     x = 115.8             1
+TX DMA, links 0 to 2            North M5, M7 x = 200.8 to 229.4    426
+QM descriptors (``qmN_*``)      West  M4, M6 y = 45.0 to 145.1     210
+QM reports (``qm_report_*``)    West  M4, M6 y = 8.3 to 52.5       66
+AXI4-Lite (``axil_*``)          West  M4, M6 y = 10.8 to 36.1      106
+``rst_n``, ``reg_rst_n``,       West  M4     y = 16.3 to 17.1      3
+``clk_reg_phase``
+Scan (``scan_*``)               West  M4, M6 y = 2.0 to 153.4      33
+Total                                                              1,268
+=============================== ===== ====== ===================== =====
+
+ECO revision: the TX DMA pins move and every other pin stays where the base
+has it.
+
+=============================== ===== ====== ===================== =====
+Interface                       Edge  Layers Along the edge (um)   Pins
+=============================== ===== ====== ===================== =====
+TX DMA, links 0 to 2            East  M4, M6 y = 40 to 77          426
+=============================== ===== ====== ===================== =====
+
+The ECO's DMA pins lie just south of the DMA pin registers (y = 80 to
+105 um), so each pin net stays short. The supply pins are described under
+Power.
+
+Clocks
+------
+
+The top drives ``clk`` only, at up to 1.1 GHz (0.909 ns). The register
+clock ``clk_reg`` is made inside by a clock gate that passes every second
+``clk`` pulse, so it runs at 550 MHz with a 25% duty cycle and its rising
+edges are every second rising edge of ``clk``. It is not available outside.
+Instead the block drives ``clk_reg_phase``, a register output on ``clk`` that
+is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``.
+
+The AXI4-Lite master must run on exactly those edges. It can run on ``clk``
+with ``clk_reg_phase`` as its clock enable, or on a clock that the top gates
+from ``clk`` with ``clk_reg_phase`` as the enable. The two sides then share
+edges and the AXI4-Lite paths are timed as synchronous paths of two ``clk``
+periods. A master on a 550 MHz clock of its own could run on the other
+``clk`` edges, depending on when each reset ended, and would then see our
+outputs one ``clk`` period after they launch, which uses up the whole budget.
+
+The block's registers sit behind its clock tree. The timing models carry that
+insertion delay as clock tree arcs: 172 to 236 ps at SS and 112 to 155 ps at
+FF from an ideal edge at the ``clk`` pin. The top's clock tree must allow for
+it. Timed against an ideal edge at the pin with no delay outside, the inputs
+would need up to 149 ps (SS) and 105 ps (FF) of hold from the top, which a
+balanced tree removes.
+
+Resets
+------
+
+============= ======== ================ =============================================
+Reset         Domain   Minimum low time Clears
+============= ======== ================ =============================================
+``rst_n``     clk      8 ``clk`` cycles Every link unit, the DMA and PHY port
+                                        registers, the report queues and every counter
+``reg_rst_n`` clk_reg  8 ``clk`` cycles The AXI4-Lite slave and the RW registers
+============= ======== ================ =============================================
+
+``clk`` must run while a reset is low. Both pins pass a two-flop synchronizer
+on ``clk``, for assertion and for release, so they can come from any source.
+At power-up both should be asserted together, because the register clock
+divider is reset only while both are low. For that time ``clk_reg`` equals
+``clk`` and ``clk_reg_phase`` is high in every cycle, so the AXI4-Lite master
+should be held in reset too.
+
+When a synchronized reset is asserted, the ready and valid outputs of its
+ports fall at the next edge of their clock, and the logic behind them is reset
+from the edge after. A transfer that completes at the edge where the readys
+fall is lost with the reset. After release the readys rise within 8 ``clk``
+cycles of the pin's rising edge on the core ports and within 12 on the
+register port. A request that is offered from the first cycle after the pin
+rises is taken once they do, so the other side needs no wait of its own.
+
+A core reset alone leaves the AXI4-Lite slave and the register file working,
+and the counters read zero while it lasts. A register reset alone leaves the
+core working, and the core sees LINK_CFG at its reset value from then on.
+
+The TX DMA channel and the QM state that serve the block must share its core
+reset. On a core reset the block forgets its outstanding DMA reads, and a late
+beat of one of them would be taken as data of the next read of its kind, so
+the DMA channel must discard those reads with the same reset. The QM must
+treat every descriptor that has no report as not staged and offer it again
+after the reset, as it does after a report (interface document, section
+Resets).
+
+Port budgets
+------------
+
+A budget is the share of the port clock's period that the top may use outside
+the block. It counts from the mean clock arrival at the block's port
+registers, whose skew against that mean is held within 5% of the period
+(45 ps on ``clk``). Inputs are taken to be driven by ``BUFx2_ASAP7_75t_R`` or
+stronger, and outputs to see at most 5 fF.
+
+=============================== ======== ========= ==========
+Ports                           Clock    Base      ECO
+=============================== ======== ========= ==========
+PHY (``phy*``)                  clk      55%       65%
+TX DMA (``dma*``)               clk      45%       50%
+QM (``qm*``)                    clk      40%       40%
+AXI4-Lite (``axil_*``)          clk_reg  50%       50%
+Resets, ``clk_reg_phase``       clk      40%       40%
+Every port in scan shift        clk      40% of    40% of
+                                         5 ns      5 ns
+=============================== ======== ========= ==========
+
+The base signs off at its budgets with setup slack +24.7 ps at SS, hold slack
++9.0 ps at FF and the port registers within 26.8 ps of the mean. Its layout
+was made for the PHY's 65% from the start, because the ECO can touch neither
+the PHY pins nor their registers, and it meets that budget too. The flow's
+routed timing with the PHY at 65% has +17.7 ps of setup slack at SS.
+The ECO revision signs off at its own budgets with setup slack @ECO_SETUP@
+at SS, hold slack @ECO_HOLD@ at FF and the port registers within
+@ECO_PORT_SKEW@ of the mean.
+
+Scan
+----
+
+The block has 16 scan chains of 1,009 or 1,010 flops each on ``scan_in[15:0]``
+and ``scan_out[15:0]``, with ``scan_en`` as the shift enable. Shift is timed
+at 200 MHz. The lockup latches between clock branches are inside the block.
+``scan_en`` must be held low in functional operation, and ``scan_out`` is
+then forced low. While ``scan_en`` is high every clock gate is open,
+``clk_reg`` equals ``clk`` and the internal resets follow the reset pins
+without the synchronizers. The macros are not in the chains.
+
+Power
 -----
 
-Each revision is handed over as the views below, built from its routed
-database by the Makefile.
+The block has one supply, VDD and VSS (0.63 V at the slow corner and 0.77 V
+at the fast one). The cell rows have rails on M1 and M2. Vertical M9 straps
+form the mesh, with via stacks down to the rails and to the macros' M4 supply
+pins, and M8 straps over the image macros tie the M9 straps together there.
+Signals use M1 to M7 only.
 
-=========== ====================================================================
-View        Contents
-=========== ====================================================================
-GDS         Full layout, macros merged
-LEF         Abstract with signal pins, obstructions and the M9 supply pins
-Liberty     Port timing at the slow (SS, 0.63 V, 100 C) and fast corners
-Netlist     Final Verilog netlist, scan chains stitched
-SPEF        Parasitics of the routed block
-SDC         The block's constraints for ``func`` and ``shift``
-=========== ====================================================================
+The M9 straps are the supply pins: 26 of VDD and 26 of VSS, each the height of
+the core (y = 2.15 to 153.37 um). They come in pairs of a VDD strap with its
+VSS strap to the east. Over the cell rows the straps are 0.8 um wide and the
+pairs at most 10 um apart (8.6 um within the slices). Each descriptor macro
+and each macro channel has a pair of 1.0 um straps of its own. The abstract
+blocks M1 to M9 over the whole die, so the top connects to the straps from
+above, through V9 from the Pad layer, and routes nothing across the block.
 
-The macros have a typical timing view only and are timed with a 10% derate,
-so every figure of a path through a macro is an estimate.
+The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
+net at SS with the functional workload. Sign-off measured 1.98% (12.4 mV) in
+the base and @ECO_IR_DROP@ in the ECO revision. It holds every M9 strap at the
+ideal supply along its whole length, so the drop of the top's grid and bumps
+down to the straps adds to these figures.
+Where the chip as a whole is held to 3%, about 1.0% (6.5 mV) is left for the
+top. The macros' power is the specification's fixed figure (48 mW for the 24
+macros), so the drop is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both revisions into ``build/views/base``
+and ``build/views/eco`` from each revision's routed database
+(``make views-base`` or ``make views-eco`` builds one). The LEF, Liberty,
+netlist and SPEF all name the cell ``bayamo_tbp``, and each Liberty library
+is named by revision and corner (``bayamo_tbp_base_ss``, for example).
+
+======================== =============================================================
+View                     Contents and how it is made
+======================== =============================================================
+``bayamo_tbp.gds``       The full layout, merged by KLayout from the routed DEF with
+                         the kit's cell layouts. The macros are empty cells.
+``bayamo_tbp.lef``       Abstract written from the routed database: the signal pins as
+                         in the layout, the M9 straps as the VDD and VSS pins, and an
+                         obstruction over the whole die on every layer in use (M1 to
+                         M9).
+``bayamo_tbp_ss.lib``,   Liberty timing model at SS (0.63 V, 100 C) and FF (0.77 V,
+``bayamo_tbp_ff.lib``    0 C), each written in a session with only that corner's
+                         libraries loaded, from the functional constraints. It holds
+                         setup and hold arcs and clock-to-output arcs against ``clk``,
+                         the clock tree arcs, pin loads and limits.
+``bayamo_tbp.v``         The final Verilog netlist, with the scan chains stitched and
+                         the taps, fillers and decaps as instances.
+``bayamo_tbp_ss.spef``,  Parasitics of the routed block, with coupling capacitances,
+``bayamo_tbp_ff.spef``   extracted with the kit's extraction rules in each corner's
+                         session.
+``constraints/``         The block's SDC by mode: ``func.sdc`` and ``shift.sdc`` in
+                         the base, ``func_eco.sdc`` and ``shift.sdc`` in the ECO
+                         revision. ``func_eco.sdc`` reads ``func.sdc`` from its own
+                         folder, so both are there.
+======================== =============================================================
+
+The models are written from constraints without their input driving cells,
+and the model check (below) times the block the same way, because the top
+drives the pins with cells of its own. The arcs carry no derate and no clock
+uncertainty. The top applies its own, as the block's constraints do (5% early
+and late on cells and nets, 27 ps of setup and 8 ps of hold uncertainty).
+The models time the AXI4-Lite ports against ``clk``, one period, which is
+safe for a master aligned by ``clk_reg_phase``. The top can declare a
+multicycle path of 2 for setup and 1 for hold on those ports to get back the
+two-period budget.
+
+What the views leave out:
+
+- Typical corner. There is no TT model and no TT SPEF.
+- Scan shift. The models cover functional mode, where ``scan_en`` is held at
+  0, so ``scan_en`` and ``scan_out`` have no arcs. Shift is timed from the
+  netlist and SPEF with ``shift.sdc``.
+- Macro timing and layout. The macros have a typical timing view only, timed
+  at both corners with a 10% derate, so every path through a macro is an
+  estimate. They have no layout, so DRC and LVS see them as black boxes at
+  their LEF pins, and the top must merge their layout where it has one.
+- RC corners. ASAP7 has one set of extraction rules, so the SS and FF SPEF
+  files come from the same rules. In the base they differ only in how the RC
+  networks of 21 of 89,157 nets are split, with the same total capacitance on
+  every net.
+- Antenna data. The kit has no antenna rules, and the LEF has no antenna
+  values on its pins.
+- DRC coverage. Sign-off's DRC runs on 77 of the die's 384 windows, so a rule
+  broken only outside that sample would not show.
+- A self-contained SDC. The constraints source the sign-off command's SDC
+  helper, which sets each port delay against the mean clock arrival at the
+  port registers once the clock tree is built.
+
+Each ``make views`` run checks what it built, and each check first runs on a
+bad case in ``tests/cases/views_bad`` and must fail there. The LEF is read
+back against the database: every pin with its shapes, each interface on its
+edge and layers as in the tables above, the TX DMA pins within their span,
+the supply pins on M9 and the obstructions on M1 to M9. A copy with one pin moved, one left out and no M8
+obstruction fails with those four faults. Each Liberty model is read back
+into OpenSTA and timed at its ports with zero delay on ``clk``, and every
+port's setup and hold slack is compared with the block's own timing at the
+same corner. In the base the 2,500 slacks of 1,267 ports agreed within 0.6 ps
+at both corners. A model of the wrong corner fails: the fast model held
+against the slow block differs by up to 265 ps.
+
+Figures and their runs
+----------------------
+
+================================================== =====================================
+Figures                                            Run
+================================================== =====================================
+Base timing, port skew, the PHY at 65% on the      Run record "Closure of the base: hold
+base                                               repair by class, 2026-12-24" (commit
+                                                   2db696a)
+Base IR drop, DRC sample, scan chain lengths       Run record "Sign-off of the frozen
+                                                   RTL, 2026-12-24" (commit 7571392).
+                                                   The IR check passed again on 2db696a.
+Base pin positions, straps, model check, clock     ``make views-base`` on the routed
+tree arcs, input hold, SPEF comparison             base of 2db696a
+ECO timing, port skew and IR drop                  @ECO_RECORD@
+================================================== =====================================
