@@ -47,3 +47,4 @@ include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/eco.mk
