@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all check-floorplan check-targets size-breakdown own-checks signoff test ci
+.PHONY: all check-floorplan check-targets size-breakdown own-checks eco-targets eco-scan-sim eco-own-checks signoff test ci
 all: place
 
 SIGNOFF_CORES ?=
@@ -35,16 +35,28 @@ size-breakdown:
 test:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# Steps run in this order under a plain make. Each later flow stage comes
-# before check-floorplan.
-ci: place route check-floorplan check-targets scan-sim scan-sim-bad early equivalence equivalence-bad xcheck xcheck-bad test
+# Steps run in this order under a plain make, the ECO on the routed base
+# included. Each later flow stage comes before check-floorplan.
+ci: place route gds eco eco-check eco-equivalence check-floorplan check-targets scan-sim scan-sim-bad early equivalence equivalence-bad xcheck xcheck-bad test
 
-# The project's own checks, then the whole sign-off on the merged GDS
+# The project's own checks, then the whole sign-off of each revision on its
+# merged GDS
 own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-bad
-signoff: own-checks gds
+eco-own-checks: eco-check eco-targets eco-scan-sim
+signoff: own-checks gds eco-own-checks eco-gds
 	$(SIGNOFF_RUN) --out build/signoff
+	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff-eco
 include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
+
+# The ECO revision's own checks: changed cells and clock network, targets,
+# and the shift simulation through its netlist
+eco-targets: $(ECO_DIR)/final.odb
+	ln -sf final.v $(ECO_DIR)/eco.v
+	python3 scripts/check_targets.py $(ECO_DIR) --stage eco
+
+eco-scan-sim: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan-sim-eco
