@@ -127,9 +127,11 @@ Plan review
        and ``make eco-budgets`` on the routed base, in the run record
        "Closure of the base: hold repair by class" (commit 2db696a, port
        registers within 26.8 ps), then the same sign-off checks in the ECO
-       configuration. Passes in the base. The routed base meets the PHY's
-       after-ECO budget (+27.8 ps in the flow), and its DMA inputs miss 50%
-       by 2.6 ps at the base pins, which the ECO must mend.
+       configuration (run record "ECO revision: TX DMA pins on the east
+       edge", port registers within 25.9 ps). Passes in both. The routed
+       base meets the PHY's after-ECO budget (+27.8 ps in the flow), and its
+       DMA inputs miss 50% by 2.6 ps at the base pins, which the ECO mends
+       (+13.9 ps in the ECO's sign-off).
    * - 11
      - Under a frozen tree a DMA pin register moved 105 um toward its new pin
        hangs 15 fF of clock wire on its old leaf. Ten of them push the leaf's
@@ -137,9 +139,11 @@ Plan review
      - medium
      - The pin registers stay. The ECO pins go to y = 40 to 77 um on M4 and
        M6, so each pin net stays under about 65 um with one buffer.
-     - The ECO run (record to come), with its changed-cell count and
-       sign-off ``frozen`` and ``slack`` in the ECO configuration. Not run
-       yet, because the ECO is not built.
+     - Run record "ECO revision: TX DMA pins on the east edge" (sign-off
+       of the ECO configuration on commit f4cfc0f). The pin registers kept
+       their place, ``make eco-check`` counted 877 changed cells of the
+       1,727 allowed, and sign-off ``frozen``, ``clocks`` and ``slack``
+       passed (clock slew 34.9 ps at TT).
    * - 12
      - Hold at the macro inputs at the fast corner needs 0.063 ns against
        about 0.045 ns of clock-to-output, on about 1,500 inputs, which would

@@ -158,9 +158,9 @@ The base signs off at its budgets with setup slack +24.7 ps at SS, hold slack
 was made for the PHY's 65% from the start, because the ECO can touch neither
 the PHY pins nor their registers, and it meets that budget too. The flow's
 routed timing with the PHY at 65% has +17.7 ps of setup slack at SS.
-The ECO revision signs off at its own budgets with setup slack @ECO_SETUP@
-at SS, hold slack @ECO_HOLD@ at FF and the port registers within
-@ECO_PORT_SKEW@ of the mean.
+The ECO revision signs off at its own budgets with setup slack +13.9 ps
+at SS, hold slack +7.9 ps at FF and the port registers within 25.9 ps of
+the mean. Its worst paths at both corners are TX DMA inputs.
 
 Scan
 ----
@@ -192,7 +192,7 @@ above, through V9 from the Pad layer, and routes nothing across the block.
 
 The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
 net at SS with the functional workload. Sign-off measured 1.98% (12.4 mV) in
-the base and @ECO_IR_DROP@ in the ECO revision. It holds every M9 strap at the
+the base and 1.98% (12.4 mV) in the ECO revision. It holds every M9 strap at the
 ideal supply along its whole length, so the drop of the top's grid and bumps
 down to the straps adds to these figures.
 Where the chip as a whole is held to 3%, about 1.0% (6.5 mV) is left for the
@@ -291,5 +291,7 @@ Base IR drop, DRC sample, scan chain lengths       Run record "Sign-off of the f
                                                    The IR check passed again on 2db696a.
 Base pin positions, straps, model check, clock     ``make views-base`` on the routed
 tree arcs, input hold, SPEF comparison             base of 2db696a
-ECO timing, port skew and IR drop                  @ECO_RECORD@
+ECO timing, port skew and IR drop                  Run record "ECO revision: TX DMA pins
+                                                   on the east edge, 2026-12-24"
+                                                   (commit f4cfc0f)
 ================================================== =====================================

@@ -610,8 +610,12 @@ push the leaf's slew to about 260 ps (estimate).
 
 The 426 pins fit between y = 40 and 77 um on M4 and M6 at about 0.087 um
 each. They lie just south of the pin registers (y = 80 to 105 um), so each pin
-net stays under about 65 um and needs about one buffer. That is about 430
-changed cells against the limit of 1,600 (estimate). The ECO has its own
+net stays under about 65 um and needs about one buffer. The plan estimated
+about 430 changed cells against a limit of 1,600. The ECO run changed 877 of
+the 1,727 that 2% of the base's 86,368 cells allows: the 426 port buffers and
+the 258 other cells of the port paths moved with their pins, 120 hold buffers
+on those paths moved, 63 hold buffers were added and 10 cells resized (run
+record "ECO revision: TX DMA pins on the east edge"). The ECO has its own
 sign-off configuration, with the after-ECO budgets ahead of the base limits
 and a table of what is frozen. It must be proved equivalent to the frozen RTL,
 its clock network must match the base cell for cell, and a report counts the
