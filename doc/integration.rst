@@ -273,9 +273,10 @@ the supply pins on M9 and the obstructions on M1 to M9. A copy with one pin move
 obstruction fails with those four faults. Each Liberty model is read back
 into OpenSTA and timed at its ports with zero delay on ``clk``, and every
 port's setup and hold slack is compared with the block's own timing at the
-same corner. In the base the 2,500 slacks of 1,267 ports agreed within 0.6 ps
-at both corners. A model of the wrong corner fails: the fast model held
-against the slow block differs by up to 265 ps.
+same corner. In each revision the 2,500 slacks of 1,267 ports agreed within
+0.6 ps at both corners. A model of the wrong corner fails: the fast model held
+against the slow block differs by up to 265 ps in the base and 279 ps in the
+ECO revision.
 
 Figures and their runs
 ----------------------
@@ -291,6 +292,8 @@ Base IR drop, DRC sample, scan chain lengths       Run record "Sign-off of the f
                                                    The IR check passed again on 2db696a.
 Base pin positions, straps, model check, clock     ``make views-base`` on the routed
 tree arcs, input hold, SPEF comparison             base of 2db696a
+ECO pin positions, model check                     ``make views-eco`` on the ECO of
+                                                   commit f4cfc0f
 ECO timing, port skew and IR drop                  Run record "ECO revision: TX DMA pins
                                                    on the east edge, 2026-12-24"
                                                    (commit f4cfc0f)
