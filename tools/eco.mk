@@ -40,13 +40,7 @@ eco-gds: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py flow/picture.tcl
 	rm -f $@ $(ECO_DIR)/final.png
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@.new \
-	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_SHOWN="M4 M6" \
-	  PICTURE_PNG=$(ECO_DIR)/final.png openroad -no_splash -exit flow/picture.tcl \
-	  > $(ECO_DIR)/final_picture.log 2>&1 || { tail -20 $(ECO_DIR)/final_picture.log; exit 1; }
-	mv $@.new $@
-	@tail -1 $(ECO_DIR)/gds.log
+	$(call gds_merge,$(ECO_DIR),M4 M6)
 
 # The ECO netlist against the frozen RTL, with the same job as the base
 eco-equivalence: $(ECO_DIR)/final.v

@@ -36,8 +36,19 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
 $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v: $(FLOW_DIR)/route.odb ;
 LAST_NETLIST := $(FLOW_DIR)/route.v
 
-# The GDS is merged by KLayout, with the platform's cell layouts. The kit's
-# memories have none and stay black boxes.
+# GDS merge and picture of a routed revision: folder, layers shown. The GDS
+# is merged by KLayout, with the platform's cell layouts. The kit's memories
+# have none and stay black boxes.
+define gds_merge
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $(1)/final.def $@.new \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1)/final.def PICTURE_SHOWN="$(2)" \
+	  PICTURE_PNG=$(1)/final.png openroad -no_splash -exit flow/picture.tcl \
+	  > $(1)/final_picture.log 2>&1 || { tail -20 $(1)/final_picture.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(1)/gds.log
+endef
+
 gds: $(FLOW_DIR)/final.gds
 
 # The picture shows the cells, the macros, M7 and the M9 straps.
@@ -46,13 +57,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb flow/gds.py flow/picture.tcl
 	cp $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.odb
 	cp $(FLOW_DIR)/route.def $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@.new \
-	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_SHOWN=M7 \
-	  PICTURE_PNG=$(FLOW_DIR)/final.png openroad -no_splash -exit flow/picture.tcl \
-	  > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
-	mv $@.new $@
-	@tail -1 $(FLOW_DIR)/gds.log
+	$(call gds_merge,$(FLOW_DIR),M7)
 
 # Port timing of the routed base at the after-ECO budgets. It reports and
 # judges nothing, because the base signs off at its own budgets.
