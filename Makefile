@@ -6,15 +6,18 @@ SHELL := /bin/bash
 all: place
 
 SIGNOFF_CORES ?=
-SIGNOFF_RUN = signoff run signoff/bayamo_tbp.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+SIGNOFF_CONFIG ?= signoff/bayamo_tbp.toml
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 include tools/synth.mk
 include tools/pnr.mk
 
-# The check must first catch every fault planted in the bad case.
+# The check must first catch every fault planted in the bad case, which the
+# compact level's rules read too.
+FLOORPLAN_LEVEL ?= base
 check-floorplan: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan_bad
-	python3 scripts/check_floorplan.py $(FLOW_DIR)
+	python3 scripts/check_floorplan.py --self-test --level $(FLOORPLAN_LEVEL) tests/cases/floorplan_bad$(if $(filter compact,$(FLOORPLAN_LEVEL)),_compact)
+	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) $(FLOW_DIR)
 
 # Targets that sign-off does not measure, on the routed block
 check-targets: $(FLOW_DIR)/route.odb
@@ -51,6 +54,25 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
+
+# The compact level: the same netlist and flow in a smaller outline of its
+# own, with the TX DMA on the east edge and the after-ECO budgets. Each
+# compact-X target runs target X of the flow in the level's folder.
+COMPACT_DIR := build/compact
+COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) LEVEL_FLOW=flow/bayamo_tbp_compact \
+  PNR_SDC=constraints/func_compact.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_compact.toml \
+  EARLY_OUT=build/signoff-early-compact FLOORPLAN_LEVEL=compact
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS)) compact-scan-sim compact-equivalence
+$(addprefix compact-,$(COMPACT_TARGETS)):
+	$(COMPACT_MAKE) $(@:compact-%=%)
+
+compact-scan-sim:
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(COMPACT_DIR)/route.v SCAN_CHAINS=$(COMPACT_DIR)/cts_scan_chains.json \
+	  SCAN_DIR=build/scan-sim-compact
+
+compact-equivalence: $(COMPACT_DIR)/route.v
+	$(MAKE) --no-print-directory eqcheck-synth NETLIST=$(COMPACT_DIR)/route.v EQCHECK_DIR=build/eqcheck/compact
 
 # The ECO revision's own checks: changed cells and clock network, targets,
 # and the shift simulation through its netlist

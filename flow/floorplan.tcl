@@ -23,14 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The outline is fixed at RTL freeze. It came from the frozen netlist's cell
-# area with scan twins (12,066 um2) and the macros (9,244 um2) at 62% and 3:2,
-# in whole multiples of 2.16 um (8 rows) in height, so that macros flush with
-# the top edge sit on the M4 track grid, and of 0.432 um in width.
-set grid_x 0.432
-set core_space 2.16
-set core_width 227.232
-set core_height 151.2
+# outline of the level, fixed at RTL freeze
+source $::env(LEVEL_FLOW)/outline.tcl
 set die_width [expr {$core_width + 2 * $core_space}]
 set die_height [expr {$core_height + 2 * $core_space}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
@@ -47,27 +41,12 @@ set core_right [expr {$core_space + $core_width}]
 set core_top [expr {$core_space + $core_height}]
 
 # slices
-set west_band 20.0
 set slice_width [expr {($core_width - $west_band) / 3.0}]
 
 source [file dirname [info script]]/macros.tcl
 
-# The DMA pin registers stand against the east edge beside link 2's macros,
-# where the pins can later move to the east edge without moving a flop.
-set dma_region_bottom 75.0
-set dma_region_top 125.0
-set dma_left [expr {$macro_block_east + $macro_halo}]
-set dma_region [odb::dbRegion_create [ord::get_db_block] dma_pin_registers]
-odb::dbBox_create $dma_region [expr {round($dma_left * $dbu)}] [expr {round($dma_region_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($dma_region_top * $dbu)}]
-set dma_group [odb::dbGroup_create $dma_region dma_pin_registers]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {*u_dma_if?g_link*u_*_pin?*} [string map {\\ {}} [$inst getName]]]} {
-    $dma_group addInst $inst
-  }
-}
-puts "dma pin registers: [llength [$dma_group getInsts]] flops at x [format %.1f $dma_left] to [format %.1f $core_right] um"
-
+# region of the TX DMA pin registers and span of their pins, by level
+source $::env(LEVEL_FLOW)/dma.tcl
 source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/pdn.tcl
 

@@ -7,7 +7,7 @@ read_design_constraints
 set_flow_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set placement_density 0.68
+set placement_density $::env(PLACE_DENSITY)
 
 # A quick placement gives the flops' places for the chain order.
 global_placement -density $placement_density

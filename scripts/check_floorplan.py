@@ -10,9 +10,6 @@ import sys
 
 from check_verdict import verdict
 
-TARGET_UTILIZATION = 0.62
-UTILIZATION_TOLERANCE = 0.02
-PLACED_UTILIZATION_MAX = 0.72
 ASPECT_RANGE = (1.4, 1.6)
 MACRO_HALO_UM = 2.0
 CHANNEL_RANGE_UM = (8.0, 12.0)
@@ -23,13 +20,25 @@ CHAIN_COUNT = 16
 SIGNAL_LAYERS = {"M4", "M5", "M6", "M7"}
 TOP_SIGNAL_LAYER = 7
 
+# Each level's utilization at the floorplan (lowest, highest), utilization
+# after placement, largest die and the edge and share of its length where the
+# TX DMA pins lie
+LEVELS = {
+    "base": {"utilization": (0.60, 0.64), "placed_max": 0.72, "die_max_um2": None,
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0))},
+    "compact": {"utilization": (0.70, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
+                "dma": ("right", (0.0, 0.5))},
+}
+
+
 # where each port group must lie: edge, and a share of the edge's length
-PIN_RULES = [
-    (r"^clk$", "bottom", (0.45, 0.55)),
-    (r"^phy\d_", "bottom", (0.0, 1.0)),
-    (r"^dma\d_", "top", (2.0 / 3.0 - 0.01, 1.0)),
-    (r"^(qm|axil_|scan_|rst_n$|reg_rst_n$|clk_reg_phase$)", "left", (0.0, 1.0)),
-]
+def pin_rules(level):
+    return [
+        (r"^clk$", "bottom", (0.45, 0.55)),
+        (r"^phy\d_", "bottom", (0.0, 1.0)),
+        (r"^dma\d_", *LEVELS[level]["dma"]),
+        (r"^(qm|axil_|scan_|rst_n$|reg_rst_n$|clk_reg_phase$)", "left", (0.0, 1.0)),
+    ]
 
 
 def lef_sizes(platform):
@@ -197,7 +206,7 @@ def check_keepouts(design, sizes, macros, errors):
                       f"such as {inside[0][0]} at {inside[0][1]}")
 
 
-def check_pins(design, errors):
+def check_pins(design, level, errors):
     x1, y1, x2, y2 = design["die"]
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -211,7 +220,7 @@ def check_pins(design, errors):
             continue
         x, y = pin["place"]
         edges = {"bottom": y - y1 < 1.0, "top": y2 - y < 1.0, "left": x - x1 < 1.0, "right": x2 - x < 1.0}
-        for pattern, edge, (low, high) in PIN_RULES:
+        for pattern, edge, (low, high) in pin_rules(level):
             if re.search(pattern, name):
                 along = (x - x1) / (x2 - x1) if edge in ("bottom", "top") else (y - y1) / (y2 - y1)
                 if not edges[edge] or not low - 1e-6 <= along <= high + 1e-6:
@@ -254,21 +263,21 @@ def check_scan(design, chains_path, errors):
 
 
 def check_settings(flow_dir, errors):
-    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+    for path in sorted(glob.glob(os.path.join(flow_dir, "**", "*.tcl"), recursive=True)):
         with open(path) as text:
             for number, line in enumerate(text, 1):
                 if line.lstrip().startswith("#"):
                     continue
                 for layer in re.findall(r"-(?:signal|clock)\s+M\d-M(\d)", line):
                     if int(layer) > TOP_SIGNAL_LAYER:
-                        errors.append(f"settings: {os.path.basename(path)}:{number} routes signals up to M{layer}")
+                        errors.append(f"settings: {os.path.relpath(path, flow_dir)}:{number} routes signals up to M{layer}")
                 if "place_pins" in line:
                     for layer in re.findall(r"M(\d)", line):
                         if not 4 <= int(layer) <= TOP_SIGNAL_LAYER:
-                            errors.append(f"settings: {os.path.basename(path)}:{number} puts pins on M{layer}")
+                            errors.append(f"settings: {os.path.relpath(path, flow_dir)}:{number} puts pins on M{layer}")
 
 
-def run(folder, flow_dir, platform):
+def run(folder, flow_dir, platform, level):
     errors = []
     paths = {name: os.path.join(folder, name) for name in ("floorplan.def", "place.def", "scan_chains.json")}
     for path in paths.values():
@@ -285,21 +294,27 @@ def run(folder, flow_dir, platform):
     end = utilization(placed, sizes, skip_taps=False)
     core = placed["core"]
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    if abs(start - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        errors.append(f"utilization: {100 * start:.1f}% at the floorplan, not {100 * TARGET_UTILIZATION:.0f}%")
-    if end > PLACED_UTILIZATION_MAX:
+    rules = LEVELS[level]
+    low, high = rules["utilization"]
+    if not low <= start <= high:
+        errors.append(f"utilization: {100 * start:.1f}% at the floorplan, not {100 * low:.0f}% to {100 * high:.0f}%")
+    if end > rules["placed_max"]:
         errors.append(f"utilization: {100 * end:.1f}% after placement")
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
         errors.append(f"outline: aspect ratio {aspect:.2f}")
+    die = placed["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if rules["die_max_um2"] is not None and die_area > rules["die_max_um2"]:
+        errors.append(f"outline: die of {die_area:.0f} um2, over {rules['die_max_um2']:.0f} um2")
 
     macros = check_macros(placed, sizes, errors)
     check_straps(placed, macros, errors)
     check_keepouts(placed, sizes, macros, errors)
-    check_pins(placed, errors)
+    check_pins(placed, level, errors)
     lengths = check_scan(placed, paths["scan_chains.json"], errors)
     check_settings(flow_dir, errors)
     figures = {
-        "core": f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um",
+        "core": f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die_area:.0f} um2",
         "utilization": f"{100 * start:.1f}% at the floorplan, {100 * end:.1f}% placed",
         "scan chains": f"{len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops",
     }
@@ -309,6 +324,7 @@ def run(folder, flow_dir, platform):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with floorplan.def, place.def and scan_chains.json")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="base")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts whose settings are checked")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--self-test", action="store_true",
@@ -317,7 +333,7 @@ def main():
 
     flow_dir = args.folder if args.self_test else args.flow
     try:
-        errors, figures = run(args.folder, flow_dir, args.platform)
+        errors, figures = run(args.folder, flow_dir, args.platform, args.level)
     except Exception as error:
         errors, figures = [f"check could not run: {error!r}"], {}
 
