@@ -5,12 +5,16 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_THREADS ?= 8
 PNR_SDC := constraints/func.sdc
 PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+# The level's own outline and DMA pin files, and its placement density
+LEVEL_FLOW ?= flow/bayamo_tbp
+PLACE_DENSITY ?= 0.68
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/dma.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
 
 # The thread count is fixed, so that runs repeat on any machine.
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
-  SDC_FILES="$(PNR_SDC)" laypnr -threads $(PNR_THREADS) -no_splash -exit
+  SDC_FILES="$(PNR_SDC)" LEVEL_FLOW=$(LEVEL_FLOW) PLACE_DENSITY=$(PLACE_DENSITY) laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: floorplan place early
 
@@ -18,10 +22,10 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 
 # Each stage reruns when the content of its inputs changes, never for a date
-# alone. The stamp is rewritten only when the sums differ.
+# alone. The stamp is rewritten only when the sums or settings differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ laypnr -version; sha256sum $(1); } > $@.new
+	@{ laypnr -version; echo "$(2)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -35,7 +39,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	@grep -h "^outline\|^scan swap" $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/place.inputs: FORCE | $(FLOW_DIR)/floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/floorplan.odb $(PNR_COMMON) $(PLACE_SCRIPTS))
+	$(call content_stamp,$(FLOW_DIR)/floorplan.odb $(PNR_COMMON) $(PLACE_SCRIPTS),PLACE_DENSITY=$(PLACE_DENSITY))
 
 # The picture is drawn by OpenROAD's viewer without a screen.
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
@@ -53,5 +57,6 @@ $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
 # A later stage of the flow sets LAST_NETLIST to its own netlist.
 LAST_NETLIST := $(FLOW_DIR)/place.v
 
+EARLY_OUT ?= build/signoff-early
 early: $(FLOW_DIR)/place.def
-	$(SIGNOFF_RUN) --early $(FLOW_DIR)/place.def --out build/signoff-early
+	$(SIGNOFF_RUN) --early $(FLOW_DIR)/place.def --out $(EARLY_OUT)
