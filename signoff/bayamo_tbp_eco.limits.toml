@@ -14,3 +14,12 @@ name = ["dma*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# The requirement's limit on changed cells: at most 2% of the base's 86,368
+# standard cells (1,727) added, resized or moved. The frozen check counts a
+# cell that is both moved and resized once for each, so this sum is never
+# below the count of changed cells.
+[[goal]]
+figure = "changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1727
