@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 
-.PHONY: all check-floorplan check-targets size-breakdown own-checks eco-targets eco-scan-sim eco-own-checks signoff test ci
+.PHONY: all check-floorplan check-targets size-breakdown own-checks eco-targets eco-scan-sim eco-own-checks \
+  compact-own-checks signoff test ci
 all: place
 
 SIGNOFF_CORES ?=
@@ -39,16 +40,25 @@ test:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Steps run in this order under a plain make, the ECO on the routed base
-# included. Each later flow stage comes before check-floorplan.
-ci: place route gds eco eco-check eco-equivalence check-floorplan check-targets scan-sim scan-sim-bad early equivalence equivalence-bad xcheck xcheck-bad test
+# included. Each later flow stage comes before check-floorplan. The base and
+# the compact level are laid out side by side, each on 8 threads.
+ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
+  scan-sim scan-sim-bad compact-scan-sim early compact-early equivalence equivalence-bad compact-equivalence \
+  xcheck xcheck-bad test
 
-# The project's own checks, then the whole sign-off of each revision on its
-# merged GDS
+.PHONY: layouts
+layouts: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse gds compact-gds
+
+# The project's own checks, then the whole sign-off of each revision and of
+# the compact level on its merged GDS
 own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-bad
 eco-own-checks: eco-check eco-targets eco-scan-sim
-signoff: own-checks gds eco-own-checks eco-gds
+compact-own-checks: compact-check-floorplan compact-check-targets compact-scan-sim
+signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks
 	$(SIGNOFF_RUN) --out build/signoff
 	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff-eco
+	signoff run signoff/bayamo_tbp_compact.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff-compact
 include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk

@@ -620,3 +620,87 @@ sign-off configuration, with the after-ECO budgets ahead of the base limits
 and a table of what is frozen. It must be proved equivalent to the frozen RTL,
 its clock network must match the base cell for cell, and a report counts the
 changed cells against the 2% limit.
+
+Compact level
+-------------
+
+The revised top-level floorplan puts the TX DMA east of the block, and its
+owner wants a smaller block. The compact level, ``bayamo_tbp_compact``, is the
+frozen netlist laid out afresh for that floorplan. Its pins, budgets and
+targets are those of the ECO revision (PHY 65%, TX DMA 50%, the DMA pins on
+the lower half of the east edge). Every other target, the clocks, the scan
+chains and the power figures are the base's. It is a layout of its own, not an
+ECO, so the clock tree, the flops and the macros are placed again.
+
+Outline
+~~~~~~~
+
+The outline keeps the base's grid of 2.16 um in height and 0.432 um in width
+and the 2.16 um margin. The frozen netlist needs 21,310 um2 for its cells
+(with scan twins) and macros, so 70% allows a core of at most 30,443 um2. The
+largest core on the grid near 3:2 whose die stays within 32,000 um2 is
+213.408 x 142.56 um.
+
+============================================ ============ ============
+Item                                         Base         Compact
+============================================ ============ ============
+Cells with scan twins (um2)                  12,066       12,066
+Macros (um2)                                 9,244        9,244
+Core (um)                                    227.232 x    213.408 x
+                                             151.20       142.56
+Core area (um2)                              34,357       30,423
+Die area (um2)                               36,011       31,980
+Utilization at the floorplan                 62.0%        70.0%
+Aspect ratio of the core                     1.503        1.497
+Slice width (um)                             69.1         64.5
+Rows east of each image block (um)           23.6         19.0
+Rows south of the descriptor macros (um)     51.7         43.1
+Area of the cell rows (um2)                  22,296       18,362
+Cells in the rows at the floorplan           54.1%        65.7%
+============================================ ============ ============
+
+The last line is the one that matters for routing. The macros with their
+halos and channels take 12,061 um2 in both levels, so the whole loss of area
+falls on the cell rows, which shrink by 18%.
+
+Floorplan
+~~~~~~~~~
+
+Only the TX DMA changes sides, so the rest keeps the base's arrangement, which
+already follows the data flow. The QM and AXI4-Lite registers stay in the west
+band, each slice keeps its image block on the north edge with the descriptor
+macros at the south end of the channel, and the prefix sums, the solver and
+the budget unit fill the rows below, with the framer and the PHY registers
+along the south edge. The channels stay 10 um wide, because each carries the
+278 signal pins of two facing image macros on M4, and the halos stay 2 um.
+
+The TX DMA now enters from the east into all three links' stagers. Its 846
+pin registers are held in a region between link 2's image block and the east
+edge (x = 196.7 to 215.6 um, y = 28 to 83 um, about 1,040 um2). The region
+spans the height of the descriptor macros, where the stagers' write paths to
+the macros start, and reaches down into the rows where the framers take the
+tail beats. The second register stage of the DMA ports is left to the placer,
+so that each link's stage lands near its own stager. Link 0's stager is then
+up to about 190 um from the pin registers, which the full cycle of that stage
+covers (about 0.16 ns of buffered wire).
+
+Pins
+~~~~
+
+============ ==================================================== ======= =============== =============
+Edge         Ports                                                Pins    Span (um)       Pitch per pin
+============ ==================================================== ======= =============== =============
+South        ``phy*`` (141 per link, under its slice), ``clk``    424     22 to 201       0.42 um
+East         ``dma*`` (142 per link), lower half                  426     y = 30 to 72    0.099 um
+West         ``qm*``, report, AXI4-Lite, resets,                  418     y = 2 to 145    0.34 um
+             ``clk_reg_phase``, scan
+North        none                                                 0
+============ ==================================================== ======= =============== =============
+
+The east edge is the densest. Its 426 pins alternate between M4 and M6 at two
+tracks each, which would fit in about 24 um, so the 42 um span leaves every
+second track free and keeps the pins level with the middle of the pin
+register region. North and south pins use M5 and M7, east and west pins M4
+and M6, and M8 and M9 carry only power, as in the base. The power grid is the
+base's script on the new outline, with one strap pair over each descriptor
+macro and each channel and pairs at most 10 um apart over the rows.

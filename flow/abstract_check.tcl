@@ -16,7 +16,8 @@ if {$master eq "NULL"} {
 }
 
 # Edge, layers and span along the edge (um) of each interface. The TX DMA
-# pins sit on the north edge in the base and on the east edge after the ECO.
+# pins sit on the north edge in the base and on the east edge after the ECO
+# and in the compact level.
 set interfaces {
   phy   {phy*}                                  south {M5 M7} {0 *}
   clock {clk}                                   south {M5}    {0 *}
@@ -28,6 +29,7 @@ set interfaces {
 switch $::env(VIEW_REVISION) {
   base {lappend interfaces dma {dma*} north {M5 M7} [list [expr {$width * 2 / 3}] $width]}
   eco {lappend interfaces dma {dma*} east {M4 M6} {40 77}}
+  compact {lappend interfaces dma {dma*} east {M4 M6} {30 72}}
   default {error "abstract check: unknown revision $::env(VIEW_REVISION)"}
 }
 

@@ -152,6 +152,15 @@ FF is also a DMA input, at +7.9 ps. The frozen check counts 63 cells added,
 port buffers and one buffer), and ``make eco-check`` counts each of those
 once, which gives its 877.
 
+Since release 1.1 the ECO's own limits hold the sum of the frozen check's
+four counts (added, removed, resized and moved) to 1,727, 2% of the base's
+standard cells, so that SIGNOFF PASS carries the requirement's limit itself.
+That sum counts a cell that was both moved and resized once for each, so it
+is never below the count of ``make eco-check``. On this ECO it is 882, the
+877 changed cells and the five that were both moved and resized, against the
+1,727 allowed (``signoff run --only frozen,goals`` on the ECO rebuilt on
+2026-12-25, which repeated these counts).
+
 The project's own checks on the ECO layout passed: ``make eco-targets``
 (SLVT 6.0%, port registers within 21.9 ps of the mean at SS and 20.1 ps at
 FF, clock slew 42.2 ps at SS), ``make eco-scan-sim`` (16 of 16 chains shift
