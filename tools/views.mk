@@ -1,5 +1,5 @@
-# Hand-off views of both revisions with laypnr, checked in sta, included by
-# the top Makefile
+# Hand-off views of both revisions and of the compact level with laypnr,
+# checked in sta, included by the top Makefile
 
 VIEWS_DIR := build/views
 VIEWS_THREADS := 2
@@ -18,6 +18,9 @@ VIEWS_SDC_base := constraints/func.sdc constraints/shift.sdc
 VIEWS_FROM_eco := build/eco
 VIEWS_FUNC_SDC_eco := constraints/func_eco.sdc
 VIEWS_SDC_eco := constraints/func_eco.sdc constraints/func.sdc constraints/shift.sdc
+VIEWS_FROM_compact := build/compact
+VIEWS_FUNC_SDC_compact := constraints/func_compact.sdc
+VIEWS_SDC_compact := constraints/func_compact.sdc constraints/func_eco.sdc constraints/func.sdc constraints/shift.sdc
 
 VIEWS_FILES := views.inputs bayamo_tbp.gds bayamo_tbp.v constraints bayamo_tbp.lef \
   bayamo_tbp_ss.lib bayamo_tbp_ff.lib bayamo_tbp_ss.spef bayamo_tbp_ff.spef check/model_check.log
@@ -26,11 +29,12 @@ VIEWS_FILES := views.inputs bayamo_tbp.gds bayamo_tbp.v constraints bayamo_tbp.l
 VIEWS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(VIEWS_DIR)/$* VIEW_DB=$(VIEWS_FROM_$*)/final.odb \
   VIEW_REVISION=$* laypnr -threads $(VIEWS_THREADS) -no_splash -exit
 
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco views-compact
 
-views: views-base views-eco
+views: views-base views-eco views-compact
 views-base: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES))
 views-eco: $(addprefix $(VIEWS_DIR)/eco/,$(VIEWS_FILES))
+views-compact: $(addprefix $(VIEWS_DIR)/compact/,$(VIEWS_FILES))
 
 # The layout files are checked by hand, never made prerequisites, so that a
 # view can never start a rerun of the flow or of the ECO.
