@@ -23,6 +23,10 @@ Base      North edge, eastern end                    Today's top floorplan
 ECO       East edge, lower half (y = 40 to 77 um)    The revised top floorplan
 ========= ========================================== ===========================
 
+A third level, ``bayamo_tbp_compact``, is the same RTL laid out afresh for the
+revised top floorplan in a smaller outline. It is described under Compact
+level below, and everything before that section is about the two revisions.
+
 The ECO revision is made by a script on the routed base database. The clock
 tree is frozen, no flop is added or removed, the macros stay in place and at
 most 2% of the standard cells are added, resized or moved. It is proved
@@ -277,6 +281,52 @@ same corner. In each revision the 2,500 slacks of 1,267 ports agreed within
 0.6 ps at both corners. A model of the wrong corner fails: the fast model held
 against the slow block differs by up to 265 ps in the base and 279 ps in the
 ECO revision.
+
+Compact level
+-------------
+
+``bayamo_tbp_compact`` holds the same netlist as the two revisions, with the
+same function, ports, clocks, resets, scan chains and supply. It was laid out
+from the floorplan on for the revised top floorplan, so its clock tree and
+placement are its own, and it is smaller: a die of 217.728 x 146.88 um
+(31,980 um2, against 36,011 um2 for the revisions) around a core of
+213.408 x 142.56 um. The cell in its LEF, Liberty, netlist and SPEF is
+still named ``bayamo_tbp``, so a top can take either block, and its Liberty
+libraries are named ``bayamo_tbp_compact_ss`` and ``bayamo_tbp_compact_ff``.
+
+Its pins lie on the same edges as the ECO revision's, at new positions:
+
+=============================== ===== ====== ===================== =====
+Interface                       Edge  Layers Along the edge (um)   Pins
+=============================== ===== ====== ===================== =====
+PHY link 0 (``phy0_*``)         South M5, M7 x = 22.2 to 83.7      141
+PHY link 1 (``phy1_*``)         South M5, M7 x = 86.7 to 143.1     141
+PHY link 2 (``phy2_*``)         South M5, M7 x = 151.1 to 200.7    141
+``clk``                         South M5     x = 108.9             1
+TX DMA, links 0 to 2            East  M4, M6 y = 30.1 to 72.0      426
+QM descriptors (``qmN_*``)      West  M4, M6 y = 23.1 to 141.4     210
+QM reports (``qm_report_*``)    West  M4, M6 y = 10.1 to 39.9      66
+AXI4-Lite (``axil_*``)          West  M4, M6 y = 15.3 to 26.6      106
+``rst_n``, ``reg_rst_n``,       West  M4, M6 y = 19.0 to 19.3      3
+``clk_reg_phase``
+Scan (``scan_*``)               West  M4, M6 y = 2.0 to 144.8      33
+Total                                                              1,268
+=============================== ===== ====== ===================== =====
+
+Its budgets are the ECO revision's column of the table under Port budgets
+(PHY 65%, TX DMA 50%, QM 40%, AXI4-Lite 50% of ``clk_reg``), with the same
+drivers, loads and skew limit. Its supply pins are 26 M9 straps of each net
+the height of the core, made by the same grid script as the revisions'.
+The clock tree arcs of its models are 155 to 229 ps at SS and 101 to 144 ps
+at FF, and against an ideal edge at the pin its inputs would need up to 144 ps
+(SS) and 102 ps (FF) of hold from the top.
+
+``make views-compact`` builds its views into ``build/views/compact``, by the
+same steps and checks as the revisions' views, and ``make views`` builds all
+three. Its 2,500 slacks of 1,267 ports agreed with the block within 0.6 ps at
+both corners, and the fast model held against the slow block differs by up
+to 245 ps. The figures of the compact level and their runs are in its run
+record (runs/2026-12-25-compact.rst).
 
 Figures and their runs
 ----------------------

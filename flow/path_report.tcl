@@ -21,7 +21,11 @@ suppress_message STA 1212
 read_db $signoff_dir/layout/final.odb
 read_spef $signoff_dir/parasitics/SS.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# the level's functional SDC, the base's unless SDC_FILES names another
+set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : "constraints/func.sdc"}]
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 set classes [dict create \
