@@ -417,8 +417,10 @@ the north edge. The macro pins lie on the west edge in M4, so the west column
 is mirrored (MY) and both columns face one channel of about 10 um between them.
 A slice's image block is then about 43 x 84 um (2 x 16.72 + 10 by 2 x 42). The
 macros obstruct M1 to M4 only, and the wires from the upper pair leave the
-channel over the lower pair on M5 to M7. The channel holds no standard cells,
-because a row that short could not hold its own tap cells.
+channel over the lower pair on M5 to M7. A soft blockage keeps the global
+placer out of the channel, so that it stays free for those wires. Legalization
+and repair still put some small cells there, 717 in the routed base (73 um2,
+3% of the channels' area).
 
 From west to east the core holds a band of about 20 um and then the three
 slices, link 0 westmost, each about 70 um wide. The west band holds the QM and

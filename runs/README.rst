@@ -15,6 +15,7 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-24 setup again     sign-off      +48.7    0      +6.3 (FF)  0        0         89,367
 2026-12-24 hold by class   sign-off      +24.7    0      +9.0 (FF)  0        0         86,368
 2026-12-24 ECO, east pins  sign-off      +13.9    0      +7.9 (FF)  0        0         86,431
+2026-12-25 compact, 70%    sign-off      +18.5    0      +9.1 (FF)  0        0         86,336
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -29,7 +30,9 @@ The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
 (2026-12-24-hold-closure.rst, commit 2db696a), the worst paths of that run
 (2026-12-24-worst-paths.rst) and the ECO revision on that base
-(2026-12-24-eco.rst, commit f4cfc0f). runs/signoff.csv holds the main
+(2026-12-24-eco.rst, commit f4cfc0f), and the compact level
+(2026-12-25-compact.rst, commit 7f2d5e2). runs/signoff.csv holds the main
 figures of the last whole sign-off of each configuration, written by
 ``signoff run --record``, and the sign-off's record check compares later runs
-with it. The ECO row's WNS is against the after-ECO budgets.
+with it. The WNS of the ECO and compact rows is against the after-ECO
+budgets.
