@@ -33,6 +33,7 @@ bayamo_tbp_eco,bench_cycles,20709
 bayamo_tbp_eco,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_eco,bench_trigger_to_psdu_cycles,12
 bayamo_tbp_eco,cell_area_um2,12935.2
+bayamo_tbp_eco,changed_cells,882
 bayamo_tbp_eco,core_area_um2,34357.5
 bayamo_tbp_eco,die_area_um2,36011
 bayamo_tbp_eco,excepted_endpoints,0
