@@ -7,6 +7,8 @@ SHELL := /bin/bash
 all: place
 
 SIGNOFF_CORES ?=
+# more options of the whole sign-off runs, such as --release
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/bayamo_tbp.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
@@ -44,7 +46,7 @@ test:
 # the compact level are laid out side by side, each on 8 threads.
 ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
   scan-sim scan-sim-bad compact-scan-sim early compact-early equivalence equivalence-bad compact-equivalence \
-  xcheck xcheck-bad test
+  xcheck xcheck-bad compact-top-trial test
 
 .PHONY: layouts
 layouts: $(SYNTH_NETLIST)
@@ -56,9 +58,10 @@ own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-ba
 eco-own-checks: eco-check eco-targets eco-scan-sim
 compact-own-checks: compact-check-floorplan compact-check-targets compact-scan-sim
 signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks
-	$(SIGNOFF_RUN) --out build/signoff
-	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff-eco
-	signoff run signoff/bayamo_tbp_compact.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff-compact
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff
+	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff-eco
+	signoff run signoff/bayamo_tbp_compact.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) \
+	  --out build/signoff-compact
 include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -92,3 +95,9 @@ eco-targets: $(ECO_DIR)/final.odb
 
 eco-scan-sim: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan-sim-eco
+include tools/trial.mk
+
+# The compact level's views, read back by a small top
+.PHONY: compact-top-trial
+compact-top-trial: views-compact
+	$(MAKE) --no-print-directory top-trial TRIAL_REVISION=compact

@@ -239,9 +239,15 @@ View                     Contents and how it is made
 
 The models are written from constraints without their input driving cells,
 and the model check (below) times the block the same way, because the top
-drives the pins with cells of its own. The arcs carry no derate and no clock
-uncertainty. The top applies its own, as the block's constraints do (5% early
-and late on cells and nets, 27 ps of setup and 8 ps of hold uncertainty).
+drives the pins with cells of its own. The setup and hold arcs of the inputs
+carry the block's own derates on the paths inside it (5% early and late on
+cells and nets, 10% on the macros), while the clock-to-output and clock tree
+arcs carry none, and no arc carries clock uncertainty. A top that applies the
+released derates and uncertainty (5% early and late on cells and nets, 27 ps
+of setup and 8 ps of hold uncertainty) therefore times the ports as the
+block's own sign-off does, which the top-level trial below checks. A top
+without derates gets input slacks that are pessimistic by the derate inside
+the block, 13 to 29 ps at SS in the trial.
 The models time the AXI4-Lite ports against ``clk``, one period, which is
 safe for a master aligned by ``clk_reg_phase``. The top can declare a
 multicycle path of 2 for setup and 1 for hold on those ports to get back the
@@ -281,6 +287,66 @@ same corner. In each revision the 2,500 slacks of 1,267 ports agreed within
 0.6 ps at both corners. A model of the wrong corner fails: the fast model held
 against the slow block differs by up to 265 ps in the base and 279 ps in the
 ECO revision.
+
+Top-level trial
+---------------
+
+``make top-trial`` reads one revision's views the way a top would and checks
+them against the routed block (``TRIAL_REVISION`` is ``base``, ``eco`` or
+``compact``). The block is placed from its abstract LEF in a small top with
+25.92 um of space on every side, on an 8.64 um grid that every routing pitch
+and the site divide, so its pins land on the top's tracks. The pins are found
+in the abstract and the model, grouped by interface, edge and direction, and
+up to 10 of each group are taken, spread along the edge and over both
+layers. That gives 209 pins in 26 groups. Each sampled input is driven by a
+launch register through a ``BUFx2_ASAP7_75t_R``, the weakest driver that the
+budgets allow, and each sampled output feeds a capture register. The top's
+clock tree takes the block's insertion delay from the model's clock tree
+arcs, hold is repaired at FF, and the top is routed on M2 to M7.
+
+Two checks judge the top, and each first runs on its bad case in
+``tests/cases/trial_bad`` and must fail there. The access check wants a wire
+of each connected block pin's net on the pin's layer, touching the pin, and
+no router violation. The timing check times the top at SS and at FF, each
+corner in a session of its own, once with the block's model and once flat,
+with the block's routed netlist and SPEF under its instance. Both sessions
+apply the released derates and uncertainty, as a top would. A sampled path
+whose setup or hold slack differs by more than 2 ps fails, and so does a pin
+or path that either session lacks.
+
+The models lump the wire inside the block on each input into its pin
+capacitance, so an input with a long net inside is timed less exactly. Pins
+whose model capacitance is over 5 fF are allowed 6 ps instead. The ones that
+need it are ``qm2_desc_data`` (the descriptor registers of link 2 sit next to
+link 2's stager, which decodes the descriptor in the same cycle, up to 140 um
+from the west edge) and some ``scan_in`` pins, whose first flops lie inside
+the block. On those pins the model is pessimistic for setup by up to 5.1 ps
+and optimistic for hold by up to 4.7 ps, so a top should keep 5 ps of hold
+margin on them or time them flat. In the compact level some TX DMA data pins
+also have 5 to 7 fF, and agree within 1.8 ps.
+
+=========================================== ============ ============ ============
+Figure (SS; FF)                             Base         ECO          Compact
+=========================================== ============ ============ ============
+Block pins connected, without access        211, 0       211, 0       211, 0
+Slacks compared at each corner              418          418          418
+Outputs, model minus flat (ps)              -0.5 to 0.0  -0.5 to 0.0  -0.5 to 0.1
+Inputs up to 5 fF, largest difference (ps)  within 2     within 2     within 2
+Inputs over 5 fF                            11 pins      11 pins      27; 30 pins
+Largest setup difference (ps)               -5.1; -4.7   -5.1; -4.7   -4.2; -4.3
+Largest hold difference (ps)                +4.7; +4.4   +4.7; +4.4   +3.9; +3.8
+Worst top hold slack, released (ps)         75.7; 11.8   88.1; 10.5   81.8; 13.7
+=========================================== ============ ============ ============
+
+Without derates and uncertainty the outputs still agree within 0.5 ps, and
+the inputs are 13 to 29 ps pessimistic at SS and 6 to 18 ps at FF, which is
+the block's own derate in their check arcs (section Hand-off views).
+
+Not covered: the top has no fillers, no power grid check beyond global
+connection and no DRC beyond the router's, one top SPEF serves both corners,
+and the pins without arcs (``scan_en``, ``scan_out``) are not sampled. The
+figures come from ``make top-trial`` on each revision's views of
+2026-12-25.
 
 Compact level
 -------------

@@ -6,11 +6,11 @@ source [file dirname [info script]]/views.tcl
 # corner's clock-to-output, which hides hold misses at the top.
 set process $::env(VIEW_CORNER)
 set suffix [string tolower $process]
+# The kit ships a later second release of the FF SIMPLE RVT library. Only
+# the first release of each library is read, as sign-off reads them.
 foreach vt $vt_flavours {
   foreach group {AO INVBUF OA SIMPLE} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz] {
-      read_liberty $lib
-    }
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
 }
