@@ -45,8 +45,29 @@ set slice_width [expr {($core_width - $west_band) / 3.0}]
 
 source [file dirname [info script]]/macros.tcl
 
-# region of the TX DMA pin registers and span of their pins, by level
-source $::env(LEVEL_FLOW)/dma.tcl
+# Pin registers held in a region: region name, box (um), patterns of the
+# registers' instance names
+proc register_region {name box patterns} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts [format "%s: %d cells at x %.1f to %.1f um, y %.1f to %.1f um" $name [llength [$group getInsts]] $x1 $x2 $y1 $y2]
+}
+
+# regions of the level's pin registers and span of the TX DMA pins
+source $::env(LEVEL_FLOW)/registers.tcl
 source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/pdn.tcl
 
