@@ -9,7 +9,7 @@ PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
 LEVEL_FLOW ?= flow/bayamo_tbp
 PLACE_DENSITY ?= 0.68
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/dma.tcl
+  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
 
 # The thread count is fixed, so that runs repeat on any machine.
