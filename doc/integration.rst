@@ -413,4 +413,14 @@ ECO pin positions, model check                     ``make views-eco`` on the ECO
 ECO timing, port skew and IR drop                  Run record "ECO revision: TX DMA pins
                                                    on the east edge, 2026-12-24"
                                                    (commit f4cfc0f)
+Base and ECO model check after the change of FF    ``make views-base`` and
+library                                            ``make views-eco`` on 2026-12-25, on
+                                                   the layouts rebuilt that day
+Compact outline, pins, timing, IR drop             Run record "Compact level: the frozen
+                                                   netlist at 70% for the revised
+                                                   floorplan" (commit 7f2d5e2)
+Compact model check, clock tree arcs, input hold   ``make views-compact`` on 2026-12-25,
+                                                   on the signed-off compact layout
+Top-level trial                                    ``make top-trial`` for each layout on
+                                                   2026-12-25, on the views above
 ================================================== =====================================

@@ -682,7 +682,13 @@ edge (x = 196.7 to 215.6 um, y = 28 to 83 um, about 1,040 um2). The region
 spans the height of the descriptor macros, where the stagers' write paths to
 the macros start, and reaches down into the rows where the framers take the
 tail beats. The second register stage of the DMA ports is left to the placer,
-so that each link's stage lands near its own stager. Link 0's stager is then
+so that each link's stage lands near its own stager. The QM and PHY pin
+registers are left to the placer too. Held in bands at their edges, link 2's
+QM descriptor registers missed setup by 295 ps at placement, because the
+stager decodes each descriptor in the next cycle and the QM ports have no
+second stage, and the PSDU registers alone cost 20 ps on the global routes
+(run record "Compact level: the frozen netlist at 70% for the revised
+floorplan"). Link 0's stager is then
 up to about 190 um from the pin registers, which the full cycle of that stage
 covers (about 0.16 ns of buffered wire).
 

@@ -1,6 +1,90 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the compact level, ``bayamo_tbp_compact``: the frozen RTL
+laid out afresh for the revised top floorplan, with the TX DMA pins on the
+lower half of the east edge, the after-ECO budgets and a die of 31,980 um2
+(70.0% at the floorplan, against 36,011 um2 for the revisions). The base and
+the ECO revision ship again unchanged. Release 1.1 is commit RELEASE_COMMIT
+of the main branch.
+
+RELEASE_RUNS
+
+What changed since release 1.0:
+
+- The compact level, with its own configuration, constraints, outline and
+  pin files, make targets (``make compact-gds`` and the other
+  ``compact-*`` targets) and views (``make views-compact``). It signed off
+  in the first round with setup +18.5 ps at SS and hold +9.1 ps at FF (run
+  record "Compact level: the frozen netlist at 70% for the revised
+  floorplan").
+- The flow library now serves every level. The floorplan script takes the
+  outline and the regions of the pin registers from the level's folder. The
+  base's floorplan and placed DEF are unchanged byte for byte, its routed
+  flow figures repeated (setup +17.7 ps, hold +8.1 ps) and the ECO on it
+  changed the same 877 cells, so no released figure moved.
+- The ECO's own limits hold the frozen check's changed cells (added,
+  removed, resized and moved) to 1,727, 2% of the base's standard cells, so
+  that its SIGNOFF PASS carries that exit criterion. Sign-off counts 882,
+  because it counts a cell that was both moved and resized once for each,
+  and ``make eco-check`` counts those five once, which gives its 877.
+- ``make top-trial`` reads a revision's abstract LEF and Liberty models in a
+  small top, routes registers on 209 sampled pins of every edge and times
+  them at SS and FF against the flat block (integration notes, section
+  Top-level trial). It passed on all three layouts, and CI runs it on the
+  compact level.
+- The Liberty models of every layout are written from the first release of
+  each cell library, as sign-off reads them. Before, the FF models read a
+  later second release of the FF SIMPLE RVT library as well, whose delays
+  won. This makes new FF models of the base and the ECO revision. Their
+  layouts and sign-off figures are unchanged, and the model check still
+  agrees within 0.6 ps.
+
+The top-level trial allows a difference of 2 ps between the slack that a top
+gets with a model and the slack of the same path timed flat, both with the
+released derates and uncertainty. On pins whose model capacitance is over
+5 fF, where the model lumps a long net inside the block, it allows 6 ps.
+The outputs agreed within 0.5 ps and the other inputs within 2 ps. The
+long-net pins (11 of the sampled pins in the revisions and 30 in the compact
+level) differed by up to 5.1 ps, pessimistic for setup and optimistic for
+hold, which is listed below.
+
+What the release leaves open or estimates:
+
+- The SRAM macros have typical-only timing views and no layout. Paths through
+  them, their power and the IR drop are estimates, and DRC and LVS treat them
+  as black boxes.
+- Sign-off's DRC checks a sample of the windows (77 of 384 in the revisions,
+  66 of 330 in the compact level).
+- Three mutants survive. The run record "Sign-off of the frozen RTL" shows
+  why none of them can be seen at the ports.
+- Most hold buffers (2,200 in the base, 2,389 in the compact level) sit on
+  the input pin paths. The cause is analysed and not changed.
+- The ECO's frozen check keeps ports, clock tree, logic and outline, but not
+  placement, because the cells of the DMA port paths move. The changed-cell
+  goal counts the moves.
+- The setup and hold arcs of the models carry the block's own derates, and
+  the other arcs carry none, so the models time the ports correctly at a top
+  with the released derates and pessimistically at one without. On inputs
+  with a long net inside the block (link 2's QM descriptor pins, some scan
+  inputs) a model is up to 4.7 ps optimistic for hold, so a top should keep
+  5 ps of hold margin there or time those pins flat.
+- Every port is registered at its pin in the RTL, but not every pin register
+  sits at its pin. Link 2's QM descriptor registers stay up to 140 um inside,
+  next to the stager that decodes the descriptor in the next cycle, and some
+  PHY PSDU registers lie up to 114 um from the south edge in the revisions
+  and 92 um in the compact level. Every port still meets its budget and the
+  skew limit.
+- The layout flow's FF corner still reads both releases of the FF SIMPLE RVT
+  library, while sign-off reads the first. Changing it would move the
+  released layouts, and sign-off's hold at FF came out 0.9 to 2.6 ps above
+  the flow's in the three layouts, so the flow errs on the safe side.
+- The top-level trial has no fillers, no power grid check and no DRC beyond
+  the router's, and it samples 209 of the 1,268 pins.
+
 Release 1.0
 -----------
 

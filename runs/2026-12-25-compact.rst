@@ -173,6 +173,32 @@ nothing was changed. A next step, if a later change needs the margin, would
 be to keep hold repair off the shared net of a fan-out and put the buffers on
 its branches.
 
+Pin registers held at their edges
+---------------------------------
+
+The top-level trial (integration notes, section Top-level trial) found that
+link 2's QM descriptor registers lie up to 140 um from their pins on the west
+edge, and that link 0's PHY PSDU registers lie about 70 um north of the
+south edge, so those pins carry long nets inside the block. Two layouts with
+those registers held in regions at their edges were tried after the sign-off
+and dropped:
+
+- The QM descriptor and report registers in the west band and the PSDU
+  registers in a band of 6.48 um along the south edge: setup at placement
+  was -294.9 ps, from ``g_link[2].u_desc_pin.out_data[6]`` to
+  ``u_stager.entry_length_q[4]``. Link 2's stager decodes each descriptor in
+  the cycle after the pin register, and the QM ports have no second register
+  stage, so those registers must stay near the stager in the frozen RTL.
+- The PSDU registers alone in that south band: +10.2 ps at placement, but
+  -106.5 ps on the first global routes and -19.5 ps (TNS -46.3 ps) after
+  repair, with hold at FF +6.2 ps, and detailed routing still had 84
+  violations at its sixth pass. The run was stopped there and its failing
+  paths were not read. The PHY outputs already agree with the flat block
+  within 0.5 ps in the trial, so nothing was gained.
+
+The committed scripts then rebuilt the signed-off layout, with a final DEF
+identical to the one that sign-off read (SHA-256 873c08b7...).
+
 Sign-off
 --------
 
