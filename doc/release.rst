@@ -8,10 +8,29 @@ Release 1.1 adds the compact level, ``bayamo_tbp_compact``: the frozen RTL
 laid out afresh for the revised top floorplan, with the TX DMA pins on the
 lower half of the east edge, the after-ECO budgets and a die of 31,980 um2
 (70.0% at the floorplan, against 36,011 um2 for the revisions). The base and
-the ECO revision ship again unchanged. Release 1.1 is commit RELEASE_COMMIT
+the ECO revision ship again unchanged. Release 1.1 is commit b53ddd4
 of the main branch.
 
-RELEASE_RUNS
+All three configurations passed ``signoff run --release`` on commit b53ddd4,
+in a clean checkout that ran ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` under ``env -i`` with an empty ``HOME``:
+
+==================================== ========== ============ =========
+Configuration                        Run on     Verdict      Checks
+==================================== ========== ============ =========
+``signoff/bayamo_tbp.toml``          b53ddd4    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_eco.toml``      b53ddd4    SIGNOFF PASS 30 passed
+``signoff/bayamo_tbp_compact.toml``  b53ddd4    SIGNOFF PASS 29 passed
+==================================== ========== ============ =========
+
+That checkout rebuilt the three layouts, passed the own checks of each and
+ran the three whole sign-offs in 81 minutes on 2026-12-25 (sign-off version
+1.6d, 8 cores a run). The record check of each run passed, and the main
+figures came out as recorded: base setup +24.7 ps and hold +9.0 ps, ECO setup +13.9 ps and
+hold +7.9 ps with 882 changed cells (63 added, 15 resized, 804 moved, none
+removed), compact setup +18.5 ps and hold +9.1 ps on a die of 31,980 um2. The
+compact level's routed DEF was identical to the one of its recorded run.
+Commit b53ddd4 differs from d25ac68 only in tools/README.rst.
 
 What changed since release 1.0:
 
