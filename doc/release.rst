@@ -26,10 +26,11 @@ Configuration                        Run on     Verdict      Checks
 That checkout rebuilt the three layouts, passed the own checks of each and
 ran the three whole sign-offs in 81 minutes on 2026-12-25 (sign-off version
 1.6d, 8 cores a run). The record check of each run passed, and the main
-figures came out as recorded: base setup +24.7 ps and hold +9.0 ps, ECO setup +13.9 ps and
-hold +7.9 ps with 882 changed cells (63 added, 15 resized, 804 moved, none
-removed), compact setup +18.5 ps and hold +9.1 ps on a die of 31,980 um2. The
-compact level's routed DEF was identical to the one of its recorded run.
+figures came out as recorded: base setup +24.7 ps and hold +9.0 ps, ECO
+setup +13.9 ps and hold +7.9 ps with 882 changed cells (63 added, 15
+resized, 804 moved, none removed), compact setup +18.5 ps and hold +9.1 ps
+on a die of 31,980 um2. The compact level's routed DEF was identical to the
+one of its recorded run.
 Commit b53ddd4 differs from d25ac68 only in tools/README.rst.
 
 What changed since release 1.0:
