@@ -423,4 +423,11 @@ Compact model check, clock tree arcs, input hold   ``make views-compact`` on 202
                                                    on the signed-off compact layout
 Top-level trial                                    ``make top-trial`` for each layout on
                                                    2026-12-25, on the views above
+Release 1.1 views and trial                        ``make views`` and ``make top-trial``
+                                                   for each layout in the clean checkout
+                                                   of commit b53ddd4 that signed off
+                                                   release 1.1 (run record "Release
+                                                   1.1"): model checks within 0.6 ps,
+                                                   trial differences up to 5.1 ps on
+                                                   long-net pins, all passed
 ================================================== =====================================

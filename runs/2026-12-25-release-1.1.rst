@@ -51,3 +51,10 @@ of 384 in the revisions, 66 of 330 in the compact level); three mutants
 survive; and the RTL equivalence check of sign-off compares with
 ``scan_en`` at 0 and rests 92 of its 50,566 compare points on random cycles,
 where the project's own equivalence run proves the routed netlists.
+
+In the same checkout, ``make views`` then wrote the hand-off views of the
+three layouts, and their model checks agreed with the blocks within 0.6 ps at
+SS and FF. ``make top-trial`` passed on each of them: every sampled pin was
+reached, and the slacks with the models differed from flat timing by up to
+5.1 ps on the long-net pins of link 2's QM descriptor (6 ps allowed) and
+within 2 ps elsewhere.
