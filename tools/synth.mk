@@ -7,7 +7,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/bayamo_tbp.v
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= build/eqcheck/synth
 
-.PHONY: synth synth-timing eqcheck-synth equivalence equivalence-bad FORCE
+.PHONY: synth synth-timing eqcheck-synth equivalence equivalence-netlist equivalence-bad FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -64,6 +64,13 @@ eqcheck-synth: $(NETLIST) $(SYNTH_NETLIST)
 .SECONDEXPANSION:
 equivalence: $$(LAST_NETLIST)
 	$(MAKE) --no-print-directory eqcheck-synth NETLIST=$(LAST_NETLIST) EQCHECK_DIR=build/eqcheck/last
+
+# Equivalence of another level's netlist (NETLIST) with the RTL, for the top
+# Makefile, which names neither the tool nor its folder: reports in
+# EQUIVALENCE_DIR
+equivalence-netlist:
+	test -n "$(EQUIVALENCE_DIR)" || { echo "equivalence-netlist: EQUIVALENCE_DIR is not set"; exit 1; }
+	$(MAKE) --no-print-directory eqcheck-synth NETLIST=$(NETLIST) EQCHECK_DIR=$(EQUIVALENCE_DIR)
 
 # The same job must find the gate that the bad case swaps (exit 1). No
 # answer (exit 2) does not count as a catch.
