@@ -85,7 +85,8 @@ compact-scan-sim:
 	  SCAN_DIR=build/scan-sim-compact
 
 compact-equivalence: $(COMPACT_DIR)/route.v
-	$(MAKE) --no-print-directory eqcheck-synth NETLIST=$(COMPACT_DIR)/route.v EQCHECK_DIR=build/eqcheck/compact
+	$(MAKE) --no-print-directory equivalence-netlist NETLIST=$(COMPACT_DIR)/route.v \
+	  EQUIVALENCE_DIR=build/equivalence/compact
 
 # The ECO revision's own checks: changed cells and clock network, targets,
 # and the shift simulation through its netlist
