@@ -31,7 +31,10 @@ setup +13.9 ps and hold +7.9 ps with 882 changed cells (63 added, 15
 resized, 804 moved, none removed), compact setup +18.5 ps and hold +9.1 ps
 on a die of 31,980 um2. The compact level's routed DEF was identical to the
 one of its recorded run.
-Commit b53ddd4 differs from d25ac68 only in tools/README.rst.
+Commit b53ddd4 differs from d25ac68 only in tools/README.rst. The later
+commits add records and documents, and a045210 with c3967e8 moves the compact
+level's equivalence reports to ``build/equivalence/compact`` through a
+generic make target; its verdict on the release layout stayed EQUIVALENT.
 
 What changed since release 1.0:
 
