@@ -1,21 +1,14 @@
 # Liberty model and parasitics of a routed revision at one corner
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/libraries.tcl
 
 # One corner a session. With both loaded, a fast model gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 set process $::env(VIEW_CORNER)
 set suffix [string tolower $process]
-# The kit ships a later second release of the FF SIMPLE RVT library. Only
-# the first release of each library is read, as sign-off reads them.
-foreach vt $vt_flavours {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram_32x46.lib
+read_cell_libraries $lib_dir $vt_flavours $process
+read_memory_libraries $lib_dir
 suppress_message STA 1212
 
 read_db $::env(VIEW_DB)

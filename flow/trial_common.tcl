@@ -2,21 +2,14 @@
 
 set trial_lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# Standard cells of one corner, the first release of each library as the
-# block's models and sign-off read them
-proc trial_read_cells {process} {
-  foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $::trial_lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]
-    }
-    read_liberty $::trial_lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
-  }
-}
+source [file dirname [info script]]/libraries.tcl
 
-# Memories of the flat block
+# Standard cells of one corner, and the memories of the flat block
+proc trial_read_cells {process} {
+  read_cell_libraries $::trial_lib_dir {R L SL} $process
+}
 proc trial_read_memories {} {
-  read_liberty $::trial_lib_dir/fakeram_256x64.lib
-  read_liberty $::trial_lib_dir/fakeram_32x46.lib
+  read_memory_libraries $::trial_lib_dir
 }
 
 # Top clock (ps). The top is judged with the released derates and clock

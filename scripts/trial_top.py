@@ -14,12 +14,16 @@ class Unusable(Exception):
     pass
 
 
-def read_sample(path):
+def read_lines(path):
     try:
         with open(path) as handle:
-            lines = handle.read().splitlines()
+            return handle.read().splitlines()
     except OSError as error:
         raise Unusable(f"{path}: {error.strerror}") from error
+
+
+def read_sample(path):
+    lines = read_lines(path)
     if not lines or lines[0].split() != [
             "pin", "direction", "interface", "edge", "layer", "position", "register", "probe", "net"]:
         raise Unusable(f"{path}: no header line")
@@ -48,11 +52,7 @@ def slack_value(text, path, number):
 
 
 def read_slacks(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Unusable(f"{path}: {error.strerror}") from error
+    lines = read_lines(path)
     header = {}
     pins = {}
     for number, line in enumerate(lines, start=1):
@@ -80,11 +80,7 @@ def read_slacks(path):
 
 def read_capacitances(path):
     """Pin capacitance (fF) of every pin of the model."""
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Unusable(f"{path}: {error.strerror}") from error
+    lines = read_lines(path)
     capacitances = {}
     pin = None
     for line in lines:
