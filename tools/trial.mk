@@ -16,7 +16,7 @@ TRIAL_VIEWS := $(VIEWS_DIR)/$(TRIAL_REVISION)
 TRIAL_DIR := build/top-trial/$(TRIAL_REVISION)
 TRIAL_CHECK := $(TRIAL_DIR)/check
 TRIAL_BAD_CASES := tests/cases/trial_bad
-TRIAL_LAYOUT_SCRIPTS := flow/views.tcl flow/trial_common.tcl flow/trial_top.tcl flow/trial_route.tcl
+TRIAL_LAYOUT_SCRIPTS := flow/views.tcl flow/libraries.tcl flow/trial_common.tcl flow/trial_top.tcl flow/trial_route.tcl
 TRIAL_LAYOUT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.lef bayamo_tbp_ss.lib bayamo_tbp_ff.lib)
 TRIAL_FLAT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.v bayamo_tbp_ss.spef bayamo_tbp_ff.spef)
 
