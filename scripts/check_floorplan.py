@@ -21,14 +21,21 @@ SIGNAL_LAYERS = {"M4", "M5", "M6", "M7"}
 TOP_SIGNAL_LAYER = 7
 
 # Each level's utilization at the floorplan (lowest, highest), utilization
-# after placement, largest die and the edge and share of its length where the
-# TX DMA pins lie
+# after placement, largest die, the edge and share of its length where the
+# TX DMA pins lie, and the band above the south edge that must hold the PHY
+# pin registers (None where the level sets none)
 LEVELS = {
     "base": {"utilization": (0.60, 0.64), "placed_max": 0.72, "die_max_um2": None,
-             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0))},
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": None},
     "compact": {"utilization": (0.70, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
-                "dma": ("right", (0.0, 0.5))},
+                "dma": ("right", (0.0, 0.5)), "phy_band_um": None},
+    "fast": {"utilization": (0.60, 0.66), "placed_max": 0.74, "die_max_um2": None,
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": 20.0},
 }
+
+LINK_COUNT = 3
+PHY_PIN_REGISTER = re.compile(r"^g_link\[(\d+)\]\.(u_psdu_pin|u_trigger)\.")
+FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 
 
 # where each port group must lie: edge, and a share of the edge's length
@@ -230,6 +237,29 @@ def check_pins(design, level, errors):
             errors.append(f"pins: {name} belongs to no edge")
 
 
+def check_phy_band(design, sizes, band_um, errors):
+    south = design["die"][1]
+    heights = []
+    for name, (master, place) in design["components"].items():
+        match = PHY_PIN_REGISTER.match(name)
+        if not match or not FLOP_MASTER.match(master) or place is None:
+            continue
+        heights.append((box(sizes, master, place)[3] - south, name, int(match.group(1))))
+    for link in range(LINK_COUNT):
+        if not any(entry[2] == link for entry in heights):
+            errors.append(f"phy band: no PHY pin register of link {link} is placed")
+    if not heights:
+        return "none found"
+
+    # The top edge is measured, because the whole cell must lie in the band.
+    outside = [entry for entry in heights if entry[0] > band_um + 1e-6]
+    worst, worst_name, _ = max(heights)
+    if outside:
+        errors.append(f"phy band: {len(outside)} of {len(heights)} PHY pin registers reach more than "
+                      f"{band_um:.1f} um above the south edge, the worst {worst_name} at {worst:.2f} um")
+    return f"{len(heights)}, top edges up to {worst:.2f} um above the south edge ({worst_name})"
+
+
 def check_scan(design, chains_path, errors):
     with open(chains_path) as text:
         chains = json.load(text)["chains"]
@@ -318,6 +348,8 @@ def run(folder, flow_dir, platform, level):
         "utilization": f"{100 * start:.1f}% at the floorplan, {100 * end:.1f}% placed",
         "scan chains": f"{len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops",
     }
+    if rules["phy_band_um"] is not None:
+        figures["PHY pin registers"] = check_phy_band(placed, sizes, rules["phy_band_um"], errors)
     return errors, figures
 
 

@@ -1,0 +1,1 @@
+../floorplan_bad/settings.tcl
