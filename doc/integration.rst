@@ -317,13 +317,14 @@ or path that either session lacks.
 The models lump the wire inside the block on each input into its pin
 capacitance, so an input with a long net inside is timed less exactly. Pins
 whose model capacitance is over 5 fF are allowed 6 ps instead. The ones that
-need it are ``qm2_desc_data`` (the descriptor registers of link 2 sit next to
-link 2's stager, which decodes the descriptor in the same cycle, up to 140 um
-from the west edge) and some ``scan_in`` pins, whose first flops lie inside
-the block. On those pins the model is pessimistic for setup by up to 5.1 ps
-and optimistic for hold by up to 4.7 ps, so a top should keep 5 ps of hold
-margin on them or time them flat. In the compact level some TX DMA data pins
-also have 5 to 7 fF, and agree within 1.8 ps.
+need it are ``qm2_desc_data`` and some ``scan_in`` pins. Link 2's descriptor
+pin registers lie up to 140 um from the west edge, next to link 2's stager,
+which decodes each descriptor in the cycle after these registers take it. The
+first flops behind the ``scan_in`` pins also lie inside the block. On those
+pins the model is pessimistic for setup by up to 5.1 ps and optimistic for
+hold by up to 4.7 ps, so a top should keep 5 ps of hold margin on them or time
+them flat. In the compact level some TX DMA data pins also have 5 to 7 fF, and
+agree within 1.8 ps.
 
 =========================================== ============ ============ ============
 Figure (SS; FF)                             Base         ECO          Compact

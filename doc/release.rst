@@ -100,7 +100,15 @@ What the release leaves open or estimates:
   next to the stager that decodes the descriptor in the next cycle, and some
   PHY PSDU registers lie up to 114 um from the south edge in the revisions
   and 92 um in the compact level. Every port still meets its budget and the
-  skew limit.
+  skew limit. The 1.2 GHz level holds every PHY pin register within 20 um of
+  the south edge (figure to follow from its run record).
+- Sign-off's RTL equivalence check compares with ``scan_en`` at 0 and leaves
+  some compare points to random cycles instead of proving them. Their number
+  changes from run to run. The release runs left 92 of 50,566 (run record
+  "Release 1.1: sign-off of all three configurations from a clean
+  checkout"), and a sign-off of a clean checkout of commit 296b6b2 left 416,
+  the product registers of the budget unit's multiply. The project's own
+  equivalence run proves each routed netlist equal to the RTL.
 - The layout flow's FF corner still reads both releases of the FF SIMPLE RVT
   library, while sign-off reads the first. Changing it would move the
   released layouts, and sign-off's hold at FF came out 0.9 to 2.6 ps above
