@@ -9,12 +9,16 @@ PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
 LEVEL_FLOW ?= flow/bayamo_tbp
 PLACE_DENSITY ?= 0.68
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl
+  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl $(wildcard $(LEVEL_FLOW)/pins.tcl $(LEVEL_FLOW)/pin_boxes.txt)
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
+
+# Settings of a level for the layout scripts, as environment assignments
+LEVEL_ENV ?=
 
 # The thread count is fixed, so that runs repeat on any machine.
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
-  SDC_FILES="$(PNR_SDC)" LEVEL_FLOW=$(LEVEL_FLOW) PLACE_DENSITY=$(PLACE_DENSITY) laypnr -threads $(PNR_THREADS) -no_splash -exit
+  SDC_FILES="$(PNR_SDC)" LEVEL_FLOW=$(LEVEL_FLOW) PLACE_DENSITY=$(PLACE_DENSITY) $(LEVEL_ENV) \
+  laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: floorplan place early
 
@@ -30,7 +34,7 @@ define content_stamp
 endef
 
 $(FLOW_DIR)/floorplan.inputs: FORCE | $(SYNTH_NETLIST)
-	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_COMMON) $(FLOORPLAN_SCRIPTS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_COMMON) $(FLOORPLAN_SCRIPTS),$(LEVEL_ENV))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	rm -f $@ $(FLOW_DIR)/floorplan.def
@@ -39,7 +43,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	@grep -h "^outline\|^scan swap" $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/place.inputs: FORCE | $(FLOW_DIR)/floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/floorplan.odb $(PNR_COMMON) $(PLACE_SCRIPTS),PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call content_stamp,$(FLOW_DIR)/floorplan.odb $(PNR_COMMON) $(PLACE_SCRIPTS),PLACE_DENSITY=$(PLACE_DENSITY)$(if $(LEVEL_ENV), $(LEVEL_ENV)))
 
 # The picture is drawn by OpenROAD's viewer without a screen.
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs

@@ -13,7 +13,7 @@ PYTHON_EXE ?= python3
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.inputs: FORCE | $(FLOW_DIR)/place.odb
-	$(call content_stamp,$(FLOW_DIR)/place.odb $(PNR_COMMON) $(CTS_SCRIPTS))
+	$(call content_stamp,$(FLOW_DIR)/place.odb $(PNR_COMMON) $(CTS_SCRIPTS),$(LEVEL_ENV))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	rm -f $@ $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_scan_chains.json
@@ -24,7 +24,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 route: $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/route.inputs: FORCE | $(FLOW_DIR)/cts.odb
-	$(call content_stamp,$(FLOW_DIR)/cts.odb $(PNR_COMMON) $(ROUTE_SCRIPTS))
+	$(call content_stamp,$(FLOW_DIR)/cts.odb $(PNR_COMMON) $(ROUTE_SCRIPTS),$(LEVEL_ENV))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 	rm -f $@ $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v
