@@ -8,7 +8,13 @@ define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
   foreach vt $vt_flavours {
     foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz] {
+      # The released levels read every release of a library. A level that
+      # sets FIRST_RELEASE_ONLY reads the first, which is what sign-off reads.
+      set releases [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]
+      if {[info exists ::env(FIRST_RELEASE_ONLY)]} {
+        set releases [lindex [lsort $releases] 0]
+      }
+      foreach lib $releases {
         read_liberty -corner $corner $lib
       }
     }

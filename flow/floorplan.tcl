@@ -68,7 +68,13 @@ proc register_region {name box patterns} {
 
 # regions of the level's pin registers and span of the TX DMA pins
 source $::env(LEVEL_FLOW)/registers.tcl
-source [file dirname [info script]]/pins.tcl
+
+# A level that keeps another level's pins lists them in its own folder.
+if {[file exists $::env(LEVEL_FLOW)/pins.tcl]} {
+  source $::env(LEVEL_FLOW)/pins.tcl
+} else {
+  source [file dirname [info script]]/pins.tcl
+}
 source [file dirname [info script]]/pdn.tcl
 
 # one tie cell for each constant pin

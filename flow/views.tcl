@@ -30,8 +30,13 @@ proc read_design_constraints {} {
   # The PHY ports keep their pins in the ECO revision, which gives the PHY
   # 65% of the cycle, and a frozen tree with fixed flops leaves little to mend
   # them with then. The layout therefore meets 65% from the start, and
-  # sign-off holds the base to its own 55%.
-  set_after_eco_budgets {phy}
+  # sign-off holds the base to its own 55%. A level with no ECO to come
+  # (FLOW_ECO_BUDGETS empty) is laid out at its own budgets.
+  set interfaces {phy}
+  if {[info exists ::env(FLOW_ECO_BUDGETS)]} {
+    set interfaces $::env(FLOW_ECO_BUDGETS)
+  }
+  set_after_eco_budgets $interfaces
 }
 
 # Ports of the PHY and TX DMA interfaces, by direction

@@ -9,7 +9,7 @@ import sys
 from check_verdict import verdict
 
 SLVT_SHARE_MAX = 0.32
-CLOCK_PERIOD_PS = {"clk": 909.0, "clk_reg": 1818.0}
+CLOCKS = ("clk", "clk_reg")
 PORT_SKEW_SHARE = 0.05
 CLOCK_SLEW_MAX_PS = 60.0
 CORNERS = ("slow", "fast")
@@ -59,7 +59,7 @@ def clock_figures(summary):
     return clocks, slews
 
 
-def run(folder, stage):
+def run(folder, stage, clk_period_ps):
     errors = []
     figures = {}
 
@@ -77,8 +77,8 @@ def run(folder, stage):
 
     # clock tree at each corner
     clocks, slews = clock_figures(os.path.join(folder, f"{stage}_summary.txt"))
-    port_skew_max = PORT_SKEW_SHARE * CLOCK_PERIOD_PS["clk"]
-    for clock in CLOCK_PERIOD_PS:
+    port_skew_max = PORT_SKEW_SHARE * clk_period_ps
+    for clock in CLOCKS:
         for corner in CORNERS:
             figure = clocks.get((clock, corner))
             if figure is None:
@@ -106,12 +106,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with STAGE.v and STAGE_summary.txt")
     parser.add_argument("--stage", default="route")
+    parser.add_argument("--clk-period-ps", type=float, default=909.0,
+                        help="period of clk, whose share bounds the port registers' skew")
     parser.add_argument("--self-test", action="store_true",
                         help="the folder is a bad case: pass only if every finding in its expected.txt is reported")
     args = parser.parse_args()
 
     try:
-        errors, figures = run(args.folder, args.stage)
+        errors, figures = run(args.folder, args.stage, args.clk_period_ps)
     except Exception as error:
         errors, figures = [f"check could not run: {error!r}"], {}
 
