@@ -712,3 +712,99 @@ register region. North and south pins use M5 and M7, east and west pins M4
 and M6, and M8 and M9 carry only power, as in the base. The power grid is the
 base's script on the new outline, with one strap pair over each descriptor
 macro and each channel and pairs at most 10 um apart over the rows.
+
+Speed grade
+-----------
+
+The SoC's faster bin takes the block at 1.2 GHz. The level
+``bayamo_tbp_fast`` runs ``clk`` at 0.833 ns and ``clk_reg`` at 1.666 ns,
+still divided by two from ``clk`` with its phase on ``clk_reg_phase``. Scan
+shift stays at 5 ns. It drops into the base's place in today's top floorplan,
+so it keeps the base's outline (die 231.552 x 155.52 um), its pins shape for
+shape, its power grid and its port budgets (PHY 55%, TX DMA 45%, QM 40%,
+AXI4-Lite 50% of ``clk_reg``). Corners, uncertainty, derates, the scan chains
+and the other targets are the base's, and the skew bar of the port registers
+becomes 41.7 ps (5% of 0.833 ns).
+
+The level is synthesized from the frozen RTL at its own period, so its
+netlist differs from the base's. It gives 12,147 um2 of cells with scan twins
+(the base's netlist gives 12,066), which makes the utilization at the
+floorplan 62.3% in the base's outline. The pins are copied from the base's
+floorplan into ``flow/bayamo_tbp_fast/pin_boxes.txt`` by
+``scripts/pin_list.py``, because the pin placer's result depends on the
+netlist. The layout flow reads exactly the libraries that sign-off reads at
+each corner (the first release of each), where the released levels' FF corner
+also reads a later release of one library.
+
+The release 1.1 layouts keep some PHY PSDU registers up to 123 um from the
+south edge, because the placer put them next to the framer. Here each link's
+PHY trigger and PSDU registers are held in a band 10.8 um high along the south
+edge under the link's slice, and the floorplan check holds every one of them
+within 20 um of the edge. The framer stays between the image macros and that
+band.
+
+Gap by path class
+~~~~~~~~~~~~~~~~~
+
+We moved the worst paths of the base's sign-off (run record "Worst paths of
+the closed base", and the same sign-off's facts for the classes that record
+leaves out) to the new periods. A path timed over one ``clk`` period loses
+76 ps. That includes the paths between ``clk`` and ``clk_reg``, because the
+two clocks' edges are one ``clk`` period apart. A ``clk_reg`` path loses
+152 ps, and a port path loses the share of its clock's loss that the block
+keeps.
+
+=================================================== ========== ====== ==========
+Class                                               Base       Loss   Expected
+=================================================== ========== ====== ==========
+Budget multiply, one stage                          +24.7 ps   76     -51.3 ps
+Fit check (budget to 96 comparators)                +36.9 ps   76     -39.1 ps
+Reset input (``rst_n`` into a PSDU skid valid, 40%) +38.9 ps   45.6   -6.7 ps
+TX DMA input (valid fan-out to 73 enables)          +44.9 ps   41.8   +3.1 ps
+QM input                                            +90.9 ps   45.6   +45.3 ps
+PHY input                                           +111.3 ps  34.2   +77.1 ps
+Register file, ``clk_reg`` to ``clk``               +119.7 ps  76     +43.7 ps
+TX DMA output                                       +124.5 ps  41.8   +82.7 ps
+PHY output                                          +153.3 ps  34.2   +119.1 ps
+Macro write enables                                 +176.8 ps  76     +100.8 ps
+``clk`` to ``clk_reg`` (stager count to read data)  +183.2 ps  76     +107.2 ps
+QM output                                           +232.9 ps  45.6   +187.3 ps
+``clk_reg`` to a scan lockup latch (half period)    +367.9 ps  38     +329.9 ps
+Macro read (typical-only view)                      +403.8 ps  76     +327.8 ps
+AXI4-Lite input                                     +561.4 ps  76     +485.4 ps
+AXI4-Lite output                                    +613.9 ps  76     +537.9 ps
+``clk_reg`` to ``clk_reg``                          +684.1 ps  152    +532.1 ps
+Multicycle paths                                    none       --     --
+=================================================== ========== ====== ==========
+
+The reset input is the raw ``rst_n``, which closes the ports in the cycle in
+which it is asserted. Its budget is 40%, so the block keeps 60% of the loss.
+The ``clk_reg`` rows come from ``flow/path_report.tcl`` on the base's sign-off
+database, because sign-off keeps one path per endpoint and the register
+file's endpoints all have a worse path from ``clk``. The constraints have no
+multicycle path. The only exception of the layout flow drops the setup check
+from ``scan_en`` to ``scan_out``, which sign-off times in shift mode. Hold
+needs the same picoseconds as in the base, where the worst was +9.0 ps at FF.
+
+Means, in the order tried
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis at 0.833 ns. The multiply and the comparators are mapped for the
+   shorter period.
+2. Threshold voltage on the failing cones. SLVT is about 6% of the cells
+   against the bar of 32%, and LVT is free. The repair steps after placement,
+   the tree and global routing swap the threshold voltage together with size.
+3. Sizing and buffering in the same repair steps.
+4. Hold buffers kept off the shared net of a fan-out on the input ports, where
+   a buffer on a shared valid or ready net sits on the setup path of every
+   enable behind it.
+5. A copy of the budget register for each candidate's comparators (four per
+   link), only if the fit check still fails after routing.
+6. The budget multiply over one spare cycle, only if the multiply still fails
+   after routing.
+
+The base's floorplan already places each link's budget unit beside its
+solver, so placement is not a means here. Steps 5 and 6 change the RTL. They
+were written as patches for a copy of the frozen RTL, and the locked
+testbench passes on both, but they are applied only where a routed report
+shows that steps 1 to 4 fall short.
