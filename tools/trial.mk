@@ -13,6 +13,10 @@ TRIAL_SAMPLE ?= 10
 TRIAL_MARGIN ?= 20
 TRIAL_THREADS := 4
 TRIAL_VIEWS := $(VIEWS_DIR)/$(TRIAL_REVISION)
+# The top runs clk at the period (ps) that the views' model check used, so
+# that each level is tried at its own.
+TRIAL_PERIOD_FILE := $(TRIAL_VIEWS)/check/port_slack_ss.txt
+TRIAL_PERIOD ?= $(shell awk '$$1 == "period" { print $$2 + 0 }' $(TRIAL_PERIOD_FILE) 2> /dev/null)
 TRIAL_DIR := build/top-trial/$(TRIAL_REVISION)
 TRIAL_CHECK := $(TRIAL_DIR)/check
 TRIAL_BAD_CASES := tests/cases/trial_bad
@@ -22,18 +26,20 @@ TRIAL_FLAT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.v bayamo_tbp_ss.spef 
 
 # The thread count is fixed, so that the trial repeats on any machine.
 TRIAL_PNR = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TRIAL_DIR) TRIAL_VIEWS=$(TRIAL_VIEWS) \
-  TRIAL_SAMPLE=$(TRIAL_SAMPLE) TRIAL_MARGIN=$(TRIAL_MARGIN) laypnr -threads $(TRIAL_THREADS) -no_splash -exit
+  TRIAL_SAMPLE=$(TRIAL_SAMPLE) TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_PERIOD=$(TRIAL_PERIOD) \
+  laypnr -threads $(TRIAL_THREADS) -no_splash -exit
 
 .PHONY: top-trial
 
 # The views are checked by hand and never made prerequisites, so that the
 # trial cannot start a rebuild of the views or of the flow.
 $(TRIAL_DIR)/layout.inputs: FORCE
-	@for file in $(TRIAL_LAYOUT_VIEWS) $(TRIAL_FLAT_VIEWS); do \
+	@for file in $(TRIAL_LAYOUT_VIEWS) $(TRIAL_FLAT_VIEWS) $(TRIAL_PERIOD_FILE); do \
 	  test -s $$file || { echo "top-trial: $$file is missing, build the views first (make views-$(TRIAL_REVISION))"; exit 1; }; \
 	done
+	@test -n "$(TRIAL_PERIOD)" || { echo "top-trial: no period line in $(TRIAL_PERIOD_FILE)"; exit 1; }
 	@mkdir -p $(@D)
-	@{ laypnr -version; echo "sample $(TRIAL_SAMPLE) margin $(TRIAL_MARGIN)"; \
+	@{ laypnr -version; echo "sample $(TRIAL_SAMPLE) margin $(TRIAL_MARGIN) period $(TRIAL_PERIOD)"; \
 	  sha256sum $(TRIAL_LAYOUT_VIEWS) $(TRIAL_LAYOUT_SCRIPTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -46,7 +52,7 @@ $(TRIAL_DIR)/trial_top.odb: $(TRIAL_DIR)/layout.inputs
 
 # timing session: corner, mode, model or nothing, slack file, more settings
 TRIAL_TIMING = $(5) PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_TOP=$(TRIAL_DIR) TRIAL_CORNER=$(1) TRIAL_MODE=$(2) \
-  TRIAL_MODEL=$(3) TRIAL_BLOCK_NETLIST=$(TRIAL_VIEWS)/bayamo_tbp.v \
+  TRIAL_MODEL=$(3) TRIAL_PERIOD=$(TRIAL_PERIOD) TRIAL_BLOCK_NETLIST=$(TRIAL_VIEWS)/bayamo_tbp.v \
   TRIAL_BLOCK_SPEF=$(TRIAL_VIEWS)/bayamo_tbp_$(if $(filter SS,$(1)),ss,ff).spef TRIAL_SLACK=$(4) \
   laypnr -threads $(TRIAL_THREADS) -no_splash -exit flow/trial_timing.tcl > $(4:.txt=.log) 2>&1 \
   || { tail -20 $(4:.txt=.log); false; }

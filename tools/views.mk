@@ -1,5 +1,5 @@
-# Hand-off views of both revisions and of the compact level with laypnr,
-# checked in sta, included by the top Makefile
+# Hand-off views of both revisions and of the compact and 1.2 GHz levels
+# with laypnr, checked in sta, included by the top Makefile
 
 VIEWS_DIR := build/views
 VIEWS_THREADS := 2
@@ -21,6 +21,9 @@ VIEWS_SDC_eco := constraints/func_eco.sdc constraints/func.sdc constraints/shift
 VIEWS_FROM_compact := build/compact
 VIEWS_FUNC_SDC_compact := constraints/func_compact.sdc
 VIEWS_SDC_compact := constraints/func_compact.sdc constraints/func_eco.sdc constraints/func.sdc constraints/shift.sdc
+VIEWS_FROM_fast := build/fast
+VIEWS_FUNC_SDC_fast := constraints/func_fast.sdc
+VIEWS_SDC_fast := constraints/func_fast.sdc constraints/shift.sdc
 
 VIEWS_FILES := views.inputs bayamo_tbp.gds bayamo_tbp.v constraints bayamo_tbp.lef \
   bayamo_tbp_ss.lib bayamo_tbp_ff.lib bayamo_tbp_ss.spef bayamo_tbp_ff.spef check/model_check.log
@@ -29,12 +32,13 @@ VIEWS_FILES := views.inputs bayamo_tbp.gds bayamo_tbp.v constraints bayamo_tbp.l
 VIEWS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(VIEWS_DIR)/$* VIEW_DB=$(VIEWS_FROM_$*)/final.odb \
   VIEW_REVISION=$* laypnr -threads $(VIEWS_THREADS) -no_splash -exit
 
-.PHONY: views views-base views-eco views-compact
+.PHONY: views views-base views-eco views-compact views-fast
 
-views: views-base views-eco views-compact
+views: views-base views-eco views-compact views-fast
 views-base: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES))
 views-eco: $(addprefix $(VIEWS_DIR)/eco/,$(VIEWS_FILES))
 views-compact: $(addprefix $(VIEWS_DIR)/compact/,$(VIEWS_FILES))
+views-fast: $(addprefix $(VIEWS_DIR)/fast/,$(VIEWS_FILES))
 
 # The layout files are checked by hand, never made prerequisites, so that a
 # view can never start a rerun of the flow or of the ECO.
