@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 
 .PHONY: all check-floorplan check-targets size-breakdown own-checks eco-targets eco-scan-sim eco-own-checks \
-  compact-own-checks signoff test ci
+  compact-own-checks fast-own-checks signoff test ci
 all: place
 
 SIGNOFF_CORES ?=
@@ -19,13 +19,15 @@ include tools/pnr.mk
 # compact level's rules read too.
 FLOORPLAN_LEVEL ?= base
 check-floorplan: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py --self-test --level $(FLOORPLAN_LEVEL) tests/cases/floorplan_bad$(if $(filter compact,$(FLOORPLAN_LEVEL)),_compact)
+	python3 scripts/check_floorplan.py --self-test --level $(FLOORPLAN_LEVEL) \
+	  tests/cases/floorplan_bad$(if $(filter-out base,$(FLOORPLAN_LEVEL)),_$(FLOORPLAN_LEVEL))
 	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) $(FLOW_DIR)
 
 # Targets that sign-off does not measure, on the routed block
+CLK_PERIOD_PS ?= 909
 check-targets: $(FLOW_DIR)/route.odb
 	python3 scripts/check_targets.py --self-test tests/cases/targets_bad
-	python3 scripts/check_targets.py $(FLOW_DIR)
+	python3 scripts/check_targets.py $(FLOW_DIR) --clk-period-ps $(CLK_PERIOD_PS)
 
 # Placed instances by class, on a layout that is already built. The files are
 # checked by hand, so that this target never starts a rerun of the flow.
@@ -42,26 +44,38 @@ test:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Steps run in this order under a plain make, the ECO on the routed base
-# included. Each later flow stage comes before check-floorplan. The base and
-# the compact level are laid out side by side, each on 8 threads.
+# included. Each later flow stage comes before check-floorplan.
 ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
-  scan-sim scan-sim-bad compact-scan-sim early compact-early equivalence equivalence-bad compact-equivalence \
-  xcheck xcheck-bad compact-top-trial test
+  fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
+  early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
+  xcheck xcheck-bad fast-xcheck compact-top-trial fast-top-trial test
 
+# The base and the 1.2 GHz level are synthesized side by side, and each
+# layout starts once its netlist is there. The three layouts keep 8 threads
+# each, although together they ask for more cores than the machine has,
+# because a layout repeats exactly only at a fixed thread count.
 .PHONY: layouts
-layouts: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse gds compact-gds
+layouts:
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse gds compact-gds fast-gds
+
+# The compact level lays out the base's netlist. It is made here first, so
+# that a parallel make never runs that synthesis twice at once.
+compact-gds: $(SYNTH_NETLIST)
 
 # The project's own checks, then the whole sign-off of each revision and of
-# the compact level on its merged GDS
+# the compact and 1.2 GHz levels on their merged GDS. The 1.2 GHz level's
+# configuration reads the RTL copy in build/fast/rtl, which fast-gds makes.
 own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-bad
 eco-own-checks: eco-check eco-targets eco-scan-sim
 compact-own-checks: compact-check-floorplan compact-check-targets compact-scan-sim
-signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks
+fast-own-checks: fast-check-floorplan fast-check-targets fast-scan-sim fast-xcheck
+signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks fast-gds fast-own-checks
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff
 	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff-eco
 	signoff run signoff/bayamo_tbp_compact.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) \
 	  --out build/signoff-compact
+	signoff run signoff/bayamo_tbp_fast.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) \
+	  --out build/signoff-fast
 include tools/route.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -102,3 +116,57 @@ include tools/trial.mk
 .PHONY: compact-top-trial
 compact-top-trial: views-compact
 	$(MAKE) --no-print-directory top-trial TRIAL_REVISION=compact
+
+# The 1.2 GHz speed grade: a copy of the frozen RTL with the level's patches,
+# synthesized at its own period and laid out in the base's outline with the
+# base's pins, at its own budgets and with the libraries that sign-off reads.
+# Each fast-X target runs target X of the flow in the level's folder.
+FAST_DIR := build/fast
+FAST_RTL_DIR := $(FAST_DIR)/rtl
+# Patches of the level's RTL, applied in this order. None is in use: the
+# frozen RTL met the period by physical means.
+FAST_PATCHES :=
+FROZEN_RTL := $(SYNTH_RTL)
+FAST_RTL := $(patsubst rtl/%,$(FAST_RTL_DIR)/%,$(FROZEN_RTL))
+FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets \
+  equivalence-bad
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/bayamo_tbp_fast \
+  SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc SYNTH_RTL="$(FAST_RTL)" \
+  PNR_SDC=constraints/func_fast.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_fast.toml \
+  EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 \
+  LEVEL_ENV="FLOW_ECO_BUDGETS= FIRST_RELEASE_ONLY=1"
+.PHONY: fast-rtl $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-xcheck fast-top-trial
+
+# The copy is made again whenever a source or a patch changes.
+$(FAST_RTL_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FROZEN_RTL) $(FAST_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_RTL_DIR)/applied: $(FAST_RTL_DIR)/inputs.sha256
+	rm -f $@ $(FAST_RTL_DIR)/*.sv
+	cp $(FROZEN_RTL) $(FAST_RTL_DIR)/
+	for patch in $(FAST_PATCHES); do patch -p2 -d $(FAST_RTL_DIR) < $$patch || exit 1; done
+	touch $@
+
+fast-rtl: $(FAST_RTL_DIR)/applied
+
+$(addprefix fast-,$(FAST_TARGETS)): $(FAST_RTL_DIR)/applied
+	$(FAST_MAKE) $(@:fast-%=%)
+
+fast-scan-sim:
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FAST_DIR)/route.v SCAN_CHAINS=$(FAST_DIR)/cts_scan_chains.json \
+	  SCAN_DIR=build/scan-sim-fast
+
+# The routed netlist against the level's own RTL copy and synthesis stages.
+# The flow's equivalence target would write into the base's folder.
+fast-equivalence: $(FAST_RTL_DIR)/applied
+	$(FAST_MAKE) equivalence-netlist NETLIST=$(FAST_DIR)/route.v EQUIVALENCE_DIR=build/equivalence/fast
+
+# Every run of the bench in four states on the level's own RTL
+fast-xcheck: $(FAST_RTL_DIR)/applied
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(FAST_RTL)" XCHECK_DIR=build/xcheck-fast
+
+# The level's views, read back by a small top
+fast-top-trial: views-fast
+	$(MAKE) --no-print-directory top-trial TRIAL_REVISION=fast

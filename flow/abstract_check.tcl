@@ -16,8 +16,9 @@ if {$master eq "NULL"} {
 }
 
 # Edge, layers and span along the edge (um) of each interface. The TX DMA
-# pins sit on the north edge in the base and on the east edge after the ECO
-# and in the compact level.
+# pins sit on the north edge in the base and the 1.2 GHz level, which keeps
+# the base's pins, and on the east edge after the ECO and in the compact
+# level.
 set interfaces {
   phy   {phy*}                                  south {M5 M7} {0 *}
   clock {clk}                                   south {M5}    {0 *}
@@ -27,7 +28,7 @@ set interfaces {
   scan  {scan_*}                                west  {M4 M6} {0 *}
 }
 switch $::env(VIEW_REVISION) {
-  base {lappend interfaces dma {dma*} north {M5 M7} [list [expr {$width * 2 / 3}] $width]}
+  base - fast {lappend interfaces dma {dma*} north {M5 M7} [list [expr {$width * 2 / 3}] $width]}
   eco {lappend interfaces dma {dma*} east {M4 M6} {40 77}}
   compact {lappend interfaces dma {dma*} east {M4 M6} {30 72}}
   default {error "abstract check: unknown revision $::env(VIEW_REVISION)"}

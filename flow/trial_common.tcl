@@ -12,9 +12,10 @@ proc trial_read_memories {} {
   read_memory_libraries $::trial_lib_dir
 }
 
-# Top clock (ps). The top is judged with the released derates and clock
-# uncertainty, as a top would time the block, and timed without them too.
-set trial_period 909
+# Top clock (ps), at the block's own period. The top is judged with the
+# released derates and clock uncertainty, as a top would time the block, and
+# timed without them too.
+set trial_period $::env(TRIAL_PERIOD)
 proc trial_constraints {released} {
   create_clock -name clk -period $::trial_period [get_ports clk]
   set_propagated_clock [get_clocks clk]
