@@ -48,7 +48,7 @@ test:
 ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
-  xcheck xcheck-bad fast-xcheck compact-top-trial fast-top-trial test
+  xcheck xcheck-bad compact-top-trial fast-top-trial test
 
 # The base and the 1.2 GHz level are synthesized side by side, and each
 # layout starts once its netlist is there. The three layouts keep 8 threads
@@ -63,12 +63,11 @@ layouts:
 compact-gds: $(SYNTH_NETLIST)
 
 # The project's own checks, then the whole sign-off of each revision and of
-# the compact and 1.2 GHz levels on their merged GDS. The 1.2 GHz level's
-# configuration reads the RTL copy in build/fast/rtl, which fast-gds makes.
+# the compact and 1.2 GHz levels on their merged GDS
 own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-bad
 eco-own-checks: eco-check eco-targets eco-scan-sim
 compact-own-checks: compact-check-floorplan compact-check-targets compact-scan-sim
-fast-own-checks: fast-check-floorplan fast-check-targets fast-scan-sim fast-xcheck
+fast-own-checks: fast-check-floorplan fast-check-targets fast-scan-sim
 signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks fast-gds fast-own-checks
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff
 	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff-eco
@@ -117,55 +116,30 @@ include tools/trial.mk
 compact-top-trial: views-compact
 	$(MAKE) --no-print-directory top-trial TRIAL_REVISION=compact
 
-# The 1.2 GHz speed grade: a copy of the frozen RTL with the level's patches,
-# synthesized at its own period and laid out in the base's outline with the
-# base's pins, at its own budgets and with the libraries that sign-off reads.
-# Each fast-X target runs target X of the flow in the level's folder.
+# The 1.2 GHz speed grade: the frozen RTL synthesized at the level's own
+# period and laid out in the base's outline with the base's pins, at its own
+# budgets and with the libraries that sign-off reads. Each fast-X target runs
+# target X of the flow in the level's folder.
 FAST_DIR := build/fast
-FAST_RTL_DIR := $(FAST_DIR)/rtl
-# Patches of the level's RTL, applied in this order. None is in use: the
-# frozen RTL met the period by physical means.
-FAST_PATCHES :=
-FROZEN_RTL := $(SYNTH_RTL)
-FAST_RTL := $(patsubst rtl/%,$(FAST_RTL_DIR)/%,$(FROZEN_RTL))
-FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets \
-  equivalence-bad
+FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/bayamo_tbp_fast \
-  SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc SYNTH_RTL="$(FAST_RTL)" \
+  SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc \
   PNR_SDC=constraints/func_fast.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_fast.toml \
   EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 \
   LEVEL_ENV="FLOW_ECO_BUDGETS= FIRST_RELEASE_ONLY=1"
-.PHONY: fast-rtl $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-xcheck fast-top-trial
+.PHONY: $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-top-trial
 
-# The copy is made again whenever a source or a patch changes.
-$(FAST_RTL_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(FROZEN_RTL) $(FAST_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FAST_RTL_DIR)/applied: $(FAST_RTL_DIR)/inputs.sha256
-	rm -f $@ $(FAST_RTL_DIR)/*.sv
-	cp $(FROZEN_RTL) $(FAST_RTL_DIR)/
-	for patch in $(FAST_PATCHES); do patch -p2 -d $(FAST_RTL_DIR) < $$patch || exit 1; done
-	touch $@
-
-fast-rtl: $(FAST_RTL_DIR)/applied
-
-$(addprefix fast-,$(FAST_TARGETS)): $(FAST_RTL_DIR)/applied
+$(addprefix fast-,$(FAST_TARGETS)):
 	$(FAST_MAKE) $(@:fast-%=%)
 
 fast-scan-sim:
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FAST_DIR)/route.v SCAN_CHAINS=$(FAST_DIR)/cts_scan_chains.json \
 	  SCAN_DIR=build/scan-sim-fast
 
-# The routed netlist against the level's own RTL copy and synthesis stages.
+# The routed netlist against the RTL, with the level's own synthesis stages.
 # The flow's equivalence target would write into the base's folder.
-fast-equivalence: $(FAST_RTL_DIR)/applied
+fast-equivalence:
 	$(FAST_MAKE) equivalence-netlist NETLIST=$(FAST_DIR)/route.v EQUIVALENCE_DIR=build/equivalence/fast
-
-# Every run of the bench in four states on the level's own RTL
-fast-xcheck: $(FAST_RTL_DIR)/applied
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(FAST_RTL)" XCHECK_DIR=build/xcheck-fast
 
 # The level's views, read back by a small top
 fast-top-trial: views-fast

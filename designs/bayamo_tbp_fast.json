@@ -1,28 +1,28 @@
 {
   "top": "bayamo_tbp",
   "files": [
-    "build/fast/rtl/tbp_pkg.sv",
-    "build/fast/rtl/bayamo_tbp.sv",
-    "build/fast/rtl/tbp_budget.sv",
-    "build/fast/rtl/tbp_clock_gate.sv",
-    "build/fast/rtl/tbp_clock_reset.sv",
-    "build/fast/rtl/tbp_counters.sv",
-    "build/fast/rtl/tbp_dma_if.sv",
-    "build/fast/rtl/tbp_framer.sv",
-    "build/fast/rtl/tbp_framer_image.sv",
-    "build/fast/rtl/tbp_link.sv",
-    "build/fast/rtl/tbp_phy_trigger.sv",
-    "build/fast/rtl/tbp_regs.sv",
-    "build/fast/rtl/tbp_report.sv",
-    "build/fast/rtl/tbp_skid.sv",
-    "build/fast/rtl/tbp_solver.sv",
-    "build/fast/rtl/tbp_sram_256x64.sv",
-    "build/fast/rtl/tbp_sram_32x46.sv",
-    "build/fast/rtl/tbp_stager.sv",
-    "build/fast/rtl/tbp_stager_prefix.sv",
-    "build/fast/rtl/tbp_sync.sv",
-    "build/fast/rtl/tbp_tail_fetch.sv",
-    "build/fast/rtl/tbp_tail_words.sv"
+    "rtl/tbp_pkg.sv",
+    "rtl/bayamo_tbp.sv",
+    "rtl/tbp_budget.sv",
+    "rtl/tbp_clock_gate.sv",
+    "rtl/tbp_clock_reset.sv",
+    "rtl/tbp_counters.sv",
+    "rtl/tbp_dma_if.sv",
+    "rtl/tbp_framer.sv",
+    "rtl/tbp_framer_image.sv",
+    "rtl/tbp_link.sv",
+    "rtl/tbp_phy_trigger.sv",
+    "rtl/tbp_regs.sv",
+    "rtl/tbp_report.sv",
+    "rtl/tbp_skid.sv",
+    "rtl/tbp_solver.sv",
+    "rtl/tbp_sram_256x64.sv",
+    "rtl/tbp_sram_32x46.sv",
+    "rtl/tbp_stager.sv",
+    "rtl/tbp_stager_prefix.sv",
+    "rtl/tbp_sync.sv",
+    "rtl/tbp_tail_fetch.sv",
+    "rtl/tbp_tail_words.sv"
   ],
   "inc": [],
   "clocks": [
