@@ -23,14 +23,16 @@ TOP_SIGNAL_LAYER = 7
 # Each level's utilization at the floorplan (lowest, highest), utilization
 # after placement, largest die, the edge and share of its length where the
 # TX DMA pins lie, and the band above the south edge that must hold the PHY
-# pin registers (None where the level sets none)
+# pin registers (None where the level sets none), and a list of pins that the
+# level must keep, under the flow folder
 LEVELS = {
     "base": {"utilization": (0.60, 0.64), "placed_max": 0.72, "die_max_um2": None,
              "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": None},
     "compact": {"utilization": (0.70, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
                 "dma": ("right", (0.0, 0.5)), "phy_band_um": None},
-    "fast": {"utilization": (0.60, 0.66), "placed_max": 0.74, "die_max_um2": None,
-             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": 20.0},
+    "fast": {"utilization": (0.61, 0.64), "placed_max": 0.72, "die_max_um2": None,
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": 20.0,
+             "pin_list": "bayamo_tbp_fast/pin_boxes.txt"},
 }
 
 LINK_COUNT = 3
@@ -237,6 +239,37 @@ def check_pins(design, level, errors):
             errors.append(f"pins: {name} belongs to no edge")
 
 
+# The level keeps another level's pins: each signal pin of the layout must be
+# in the list, with the same layer and box.
+def check_pin_list(design, path, errors):
+    listed = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                raise ValueError(f"{path}: unreadable line {line.strip()!r}")
+            listed[words[0]] = (words[1], tuple(float(value) for value in words[2:]))
+    if not listed:
+        errors.append(f"pin list: {path} lists no pin")
+        return "none listed"
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    differ = []
+    for name, (layer, box) in sorted(listed.items()):
+        pin = signal.get(name)
+        if pin is None or pin["layers"] != {layer} or len(pin.get("shapes", [])) != 1 \
+                or any(abs(a - b) > 0.0005 for a, b in zip(pin["shapes"][0], box)):
+            differ.append(name)
+    if differ:
+        errors.append(f"pin list: {len(differ)} of {len(listed)} listed pins are missing or differ in layer or "
+                      f"box, such as {differ[0]}")
+    unlisted = sorted(set(signal) - set(listed))
+    if unlisted:
+        errors.append(f"pin list: {len(unlisted)} signal pins of the layout are not listed, such as {unlisted[0]}")
+    return f"{len(listed) - len(differ)} of {len(listed)} listed pins in place, {len(unlisted)} unlisted"
+
+
 def check_phy_band(design, sizes, band_um, errors):
     south = design["die"][1]
     heights = []
@@ -348,6 +381,8 @@ def run(folder, flow_dir, platform, level):
         "utilization": f"{100 * start:.1f}% at the floorplan, {100 * end:.1f}% placed",
         "scan chains": f"{len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops",
     }
+    if rules.get("pin_list"):
+        figures["pins"] = check_pin_list(placed, os.path.join(flow_dir, rules["pin_list"]), errors)
     if rules["phy_band_um"] is not None:
         figures["PHY pin registers"] = check_phy_band(placed, sizes, rules["phy_band_um"], errors)
     return errors, figures
