@@ -289,3 +289,58 @@ Settled in the specification
        register port. The request is taken once it does.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
        (minimum length, random start state). Passes.
+
+Speed grade review
+------------------
+
+The specification's section Speed grade was reviewed in the same way before
+the level's first layout, with every expected slack of its gap table
+recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The fit check must lose 39 ps of a 0.845 ns path, and with the budget
+       unit already beside its solver only the threshold swap was left for
+       it.
+     - medium
+     - A copy of the budget register for each candidate (four per link) is
+       allowed at this level, kept through synthesis and mapped in
+       equivalence, if the routed fit check still fails. Placement is no
+       longer counted as a means.
+     - Routed setup of the fit check in the run record "Speed grade: the
+       frozen RTL at 1.2 GHz" (+35.2 ps at SS on sign-off's database without the
+       copies, which are therefore not used). Passes.
+   * - 25
+     - With the multiply in a spare cycle, an entry whose last beat within
+       2 KB is written in cycle 6 after the trigger joins the fit check, so
+       the trigger sends one entry more than the base does.
+     - medium
+     - The complete-entry counts that mask the fit check pass through one
+       register, so they come from the base's cycle, and the specification
+       states what moves by a cycle.
+     - The locked testbench's race runs (``+test=staging_race``,
+       ``+test=tail``) pass on the patched RTL. The routed layout met the
+       period with the frozen RTL, so the multiply does not move and the
+       level's RTL and netlists are the frozen RTL's, on which sign-off's
+       ``bench`` and ``gatesim`` pass. Passes.
+   * - 26
+     - The gap rule moved every path by 76 ps, but a ``clk_reg`` path loses
+       152 ps and the AXI4-Lite ports 76 ps, and the table had no row for
+       ``clk_reg`` paths or multicycle paths.
+     - low
+     - The gap table moves ``clk_reg`` paths by 152 ps and has rows for them
+       and for multicycle paths (there are none), read from the base's
+       sign-off before the closure. Reading it also found the reset input
+       class (+38.9 ps in the base, about -7 ps expected), which the table
+       now has.
+     - The specification, section Speed grade, subsection Gap by path
+       class, and the end figures of each class in the run record "Speed
+       grade: the frozen RTL at 1.2 GHz". Passes.

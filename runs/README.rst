@@ -16,6 +16,8 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-24 hold by class   sign-off      +24.7    0      +9.0 (FF)  0        0         86,368
 2026-12-24 ECO, east pins  sign-off      +13.9    0      +7.9 (FF)  0        0         86,431
 2026-12-25 compact, 70%    sign-off      +18.5    0      +9.1 (FF)  0        0         86,336
+2026-12-25 1.2 GHz, first  detailed      +1.2     0      +8.3 (FF)  0        not run   88,452
+2026-12-25 1.2 GHz, pins   sign-off      +15.8    0      +9.9 (FF)  0        0         88,419
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -31,10 +33,11 @@ frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
 (2026-12-24-hold-closure.rst, commit 2db696a), the worst paths of that run
 (2026-12-24-worst-paths.rst) and the ECO revision on that base
 (2026-12-24-eco.rst, commit f4cfc0f), and the compact level
-(2026-12-25-compact.rst, commit 7f2d5e2), and the release runs of all three
+(2026-12-25-compact.rst, commit 7f2d5e2), the 1.2 GHz level
+(2026-12-25-fast.rst, layout of commit fe44181), and the release runs of all three
 from a clean checkout of commit b53ddd4 (2026-12-25-release-1.1.rst), which
 repeated those figures. runs/signoff.csv holds the main
 figures of the last whole sign-off of each configuration, written by
 ``signoff run --record``, and the sign-off's record check compares later runs
 with it. The WNS of the ECO and compact rows is against the after-ECO
-budgets.
+budgets, and that of the 1.2 GHz rows against its 0.833 ns period.
