@@ -24,8 +24,10 @@ ECO       East edge, lower half (y = 40 to 77 um)    The revised top floorplan
 ========= ========================================== ===========================
 
 A third level, ``bayamo_tbp_compact``, is the same RTL laid out afresh for the
-revised top floorplan in a smaller outline. It is described under Compact
-level below, and everything before that section is about the two revisions.
+revised top floorplan in a smaller outline, and a fourth, ``bayamo_tbp_fast``,
+is the same RTL at 1.2 GHz in the base's outline with the base's pins. They
+are described under Compact level and 1.2 GHz level below, and everything
+before those sections is about the two revisions.
 
 The ECO revision is made by a script on the routed base database. The clock
 tree is frozen, no flop is added or removed, the macros stay in place and at
@@ -395,6 +397,54 @@ both corners, and the fast model held against the slow block differs by up
 to 245 ps. The figures of the compact level and their runs are in its run
 record (runs/2026-12-25-compact.rst).
 
+1.2 GHz level
+-------------
+
+``bayamo_tbp_fast`` is the speed grade for the SoC's faster bin. The top
+drives ``clk`` at up to 1.2 GHz (0.833 ns), so ``clk_reg`` runs at 600 MHz
+(1.666 ns) with the same 25% duty cycle, the same phase output and the same
+rule for the AXI4-Lite master. Scan shift stays at 200 MHz. The level takes
+the base's place in today's top floorplan: its die (231.552 x 155.52 um), its
+pins, layer for layer and box for box, its supply straps and its port budgets
+are the base's, so the pin table and the Power section of the base hold for
+it unchanged. The budgets are the same shares of the shorter periods:
+
+=============================== ========= ============ ============ ============
+Ports                           Clock     Outside      Outside (ns) Inside (ns)
+=============================== ========= ============ ============ ============
+``phy*``                        clk       55%          0.458        0.375
+``dma*``                        clk       45%          0.375        0.458
+``qm*``, resets,                clk       40%          0.333        0.500
+``clk_reg_phase``
+``axil_*``                      clk_reg   50%          0.833        0.833
+=============================== ========= ============ ============ ============
+
+The port registers stay within 41.7 ps (5% of 0.833 ns) of the mean clock
+arrival, and the drivers and loads are the base's.
+
+What changed against the base:
+
+- The RTL, the function and the ports are the same. The netlist is the frozen
+  RTL synthesized for 0.833 ns, so its cells, clock tree and placement are
+  its own. Trigger to first PSDU beat is still 12 cycles.
+- Every PHY trigger and PSDU register sits within 20 um of the south edge
+  (at most 12.96 um), where the base keeps some PSDU registers up to 123 um
+  inside. The PHY pin nets are therefore short.
+- The clock tree arcs of its models are about 180 to 248 ps at SS and 114
+  to 157 ps at FF for a sharp edge at the ``clk`` pin, against the base's
+  172 to 236 ps and 112 to 155 ps, so a top that balances its tree to the
+  base's models must balance it again.
+- The Liberty libraries are named ``bayamo_tbp_fast_ss`` and
+  ``bayamo_tbp_fast_ff``. The cell is still ``bayamo_tbp``.
+
+``make views-fast`` builds its views into ``build/views/fast``. Its 2,500
+slacks of 1,267 ports agreed with the block within 0.64 ps at SS and 0.52 ps
+at FF. In the top-level trial at 0.833 ns the largest difference was 5.9 ps
+of hold at SS on ``qm2_desc_data[35]``, a long-net pin (17.5 fF), within its
+6 ps allowance. A top should keep 6 ps of hold margin on such pins of this
+level, or time them flat. The level's timing and IR drop are in its run record
+(runs/2026-12-25-fast.rst).
+
 Figures and their runs
 ----------------------
 
@@ -424,6 +474,12 @@ Compact model check, clock tree arcs, input hold   ``make views-compact`` on 202
                                                    on the signed-off compact layout
 Top-level trial                                    ``make top-trial`` for each layout on
                                                    2026-12-25, on the views above
+1.2 GHz outline, pins, timing, IR drop             Run record "Speed grade: the frozen
+                                                   RTL at 1.2 GHz" (layout of commit
+                                                   fe44181)
+1.2 GHz model check, clock tree arcs, trial        ``make views-fast`` and
+                                                   ``make fast-top-trial`` on 2026-12-25,
+                                                   on the signed-off layout
 Release 1.1 views and trial                        ``make views`` and ``make top-trial``
                                                    for each layout in the clean checkout
                                                    of commit b53ddd4 that signed off

@@ -1,6 +1,52 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the speed grade, ``bayamo_tbp_fast``: the frozen RTL
+synthesized for ``clk`` at 1.2 GHz (0.833 ns, ``clk_reg`` at 1.666 ns) and
+laid out in the base's outline with the base's pins, supply straps and port
+budgets, so that it takes the base's place in today's top floorplan. It
+signed off at 1.2 GHz with setup +15.8 ps at SS and hold +9.9 ps at FF (run
+record "Speed grade: the frozen RTL at 1.2 GHz"). The base, the ECO revision
+and the compact level ship again unchanged. The commit of the release and
+its release runs are given below once they have run.
+
+What changed since release 1.1:
+
+- The 1.2 GHz level, with its own configuration, constraints, design file,
+  pin list, make targets (``make fast-gds`` and the other ``fast-*``
+  targets) and views (``make views-fast``). It closed by physical means
+  alone: synthesis at the new period, and the threshold voltage, sizing and
+  buffering of the flow's repair steps. The two RTL changes that the
+  specification allows for this level (a copy of the budget register per
+  candidate, and the budget multiply over a spare cycle) were written and
+  passed the testbench, but the routed layout met the period without them,
+  so they are not part of the release.
+- Every PHY pin register of the 1.2 GHz level sits within 20 um of the south
+  edge (at most 12.96 um), and the floorplan check holds it there. The level
+  also keeps the base's pins box for box, which the floorplan check compares
+  with the level's pin list.
+- The 1.2 GHz level's layout flow reads exactly the libraries that sign-off
+  reads at each corner. The other levels' flow is unchanged, and the base's
+  routed DEF rebuilt with the new flow library came out byte for byte the
+  same.
+- CI lays out the three levels side by side and checks the 1.2 GHz level as
+  it checks the compact level, its views and top-level trial included.
+  ``make signoff`` signs off all four configurations.
+- The integration notes now say, as the RTL does, that link 2's stager
+  decodes a QM descriptor in the cycle after its pin register.
+
+The weaknesses of release 1.1 below stand for the three earlier layouts. For
+the 1.2 GHz level: its macros are the same typical-only estimates, DRC
+sampled 77 of its 384 windows, its 2,281 hold buffers sit mostly on the input
+pin paths as in the base, and its models are up to 5.9 ps off for hold on the
+long-net QM descriptor pins, so a top should keep 6 ps of hold margin there.
+Sign-off's RTL equivalence left 93 of its 50,566 compare points to random
+cycles in its record run, and the project's own equivalence run proved its
+routed netlist.
+
 Release 1.1
 -----------
 
@@ -99,15 +145,18 @@ What the release leaves open or estimates:
   sits at its pin. Link 2's QM descriptor registers stay up to 140 um inside,
   next to the stager that decodes the descriptor in the next cycle, and some
   PHY PSDU registers lie up to 114 um from the south edge in the revisions
-  and 92 um in the compact level. Every port still meets its budget and the
-  skew limit. The 1.2 GHz level holds every PHY pin register within 20 um of
-  the south edge (figure to follow from its run record).
+  and 92 um in the compact level, and their skid registers up to 123 um in
+  the base (the floorplan check's PHY band rule run on the base layout).
+  Every port still meets its budget and the skew limit. The 1.2 GHz level
+  holds every PHY pin register within 20 um of the south edge, at most
+  12.96 um (run record "Speed grade: the frozen RTL at 1.2 GHz").
 - Sign-off's RTL equivalence check compares with ``scan_en`` at 0 and leaves
   some compare points to random cycles instead of proving them. Their number
   changes from run to run. The release runs left 92 of 50,566 (run record
   "Release 1.1: sign-off of all three configurations from a clean
-  checkout"), and a sign-off of a clean checkout of commit 296b6b2 left 416,
-  the product registers of the budget unit's multiply. The project's own
+  checkout"), the 1.2 GHz level's record run left 93, and 416 were reported
+  for a sign-off of a clean checkout of commit 296b6b2. The 93 are the
+  product registers of the budget unit's multiply. The project's own
   equivalence run proves each routed netlist equal to the RTL.
 - The layout flow's FF corner still reads both releases of the FF SIMPLE RVT
   library, while sign-off reads the first. Changing it would move the
