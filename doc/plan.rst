@@ -804,7 +804,13 @@ Means, in the order tried
    after routing.
 
 The base's floorplan already places each link's budget unit beside its
-solver, so placement is not a means here. Steps 5 and 6 change the RTL. They
-were written as patches for a copy of the frozen RTL, and the locked
-testbench passes on both, but they are applied only where a routed report
-shows that steps 1 to 4 fall short.
+solver, so placement is not a means here. Steps 5 and 6 change the RTL, and
+were to be applied as patches to a copy of the frozen RTL only where a routed
+report showed that steps 1 to 4 fall short.
+
+Steps 1 to 3 were enough. The signed-off layout has the multiply at +15.8 ps
+and the fit check at +35.2 ps at SS, and no input port class came within
+50 ps, so step 4 was not needed either (run record "Speed grade: the frozen
+RTL at 1.2 GHz"). The level's RTL is therefore the frozen RTL, and its
+latency and behaviour at the ports are the base's. The patches of steps 5
+and 6 were written and passed the testbench, and were withdrawn unused.
