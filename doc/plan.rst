@@ -737,9 +737,9 @@ each corner (the first release of each), where the released levels' FF corner
 also reads a later release of one library.
 
 The release 1.1 layouts keep some PHY PSDU registers up to 123 um from the
-south edge, because the placer put them next to the framer. Here each link's
-PHY trigger and PSDU registers are held in a band 10.8 um high along the south
-edge under the link's slice, and the floorplan check holds every one of them
+south edge, where the placer left them. Here each link's PHY trigger and PSDU
+registers are held in a band 10.8 um high along the south edge under the
+link's slice, and the floorplan check holds every one of them
 within 20 um of the edge. The framer stays between the image macros and that
 band.
 

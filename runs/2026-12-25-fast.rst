@@ -43,6 +43,39 @@ edges lie at most 12.96 um above the die's south edge, against the limit of
 20 um. In the base the same floorplan check finds 308 of them outside 20 um,
 the worst a PSDU skid register of link 0 at 123.39 um.
 
+The PSDU band probe of the compact level, read again
+----------------------------------------------------
+
+The compact record's second probe (its PSDU registers in a band of 6.48 um
+along the south edge) had been stopped without reading its failing paths.
+Before this level's band was kept, the probe was run again to its repaired
+global routes from the scripts of this session, with the band added to a
+copy of the compact level's register file outside the repository, and its
+paths were read. It gave -99.1 ps on the first global routes and -105.5 ps
+(TNS -243.4 ps, 10 endpoints) after repair, against -106.5 and -19.5 ps in
+the first probe, so the figures after repair do not repeat from run to run.
+
+The band's own registers met timing: the worst PSDU register endpoint was
+``g_link[0].u_psdu_pin.out_valid`` at +12.8 ps. The failing endpoints were
+elsewhere:
+
+- TX DMA inputs at 50%, the worst ``dma1_tvalid`` to link 1's beat skid
+  register (-105.5 ps) and ``dma2_cmd_ready`` to link 2's command skid
+  register (-43.4 ps). In both, the last gate before the register is an x1
+  RVT cell with 158 to 211 ps of delay and the register's setup time grows to
+  85 ps with the slow edge. That points to a long wire from where the placer
+  left the gate, which the repair on the routes did not mend.
+- Link 0's framer fetch, ``ac_q[0]`` to ``before_bytes_q[0]`` (-33.9 ps),
+  a chain of OR gates of the x1 size.
+- Two fit-check endpoints of the solver (-10.1 and -2.6 ps).
+
+So what limited the compact probe was not the PHY paths but the placement of
+the logic that the band pushed aside, in a core 70% full. This level's core is
+62% full and its DMA pins stay on the north edge, and its first layout was
+judged on that basis. Its routed layouts confirmed it: the band's PHY
+classes kept +51.6 ps (input) and +110.9 ps (output), and the DMA inputs
++64.9 ps.
+
 Rounds
 ------
 
