@@ -48,8 +48,9 @@ The PSDU band probe of the compact level, read again
 
 The compact record's second probe (its PSDU registers in a band of 6.48 um
 along the south edge) had been stopped without reading its failing paths.
-Before this level's band was kept, the probe was run again to its repaired
-global routes from the scripts of this session, with the band added to a
+This level's band was fixed before that was made up for. After its sign-off
+the probe was run again to its repaired global routes from the scripts of
+this session, with the band added to a
 copy of the compact level's register file outside the repository, and its
 paths were read. It gave -99.1 ps on the first global routes and -105.5 ps
 (TNS -243.4 ps, 10 endpoints) after repair, against -106.5 and -19.5 ps in
@@ -71,10 +72,9 @@ elsewhere:
 
 So what limited the compact probe was not the PHY paths but the placement of
 the logic that the band pushed aside, in a core 70% full. This level's core is
-62% full and its DMA pins stay on the north edge, and its first layout was
-judged on that basis. Its routed layouts confirmed it: the band's PHY
-classes kept +51.6 ps (input) and +110.9 ps (output), and the DMA inputs
-+64.9 ps.
+62% full and its DMA pins stay on the north edge. Its signed-off layout keeps
++51.6 ps on the PHY inputs, +110.9 ps on the PHY outputs and +64.9 ps on the
+DMA inputs.
 
 Rounds
 ------
