@@ -54,7 +54,8 @@ this session, with the band added to a
 copy of the compact level's register file outside the repository, and its
 paths were read. It gave -99.1 ps on the first global routes and -105.5 ps
 (TNS -243.4 ps, 10 endpoints) after repair, against -106.5 and -19.5 ps in
-the first probe, so the figures after repair do not repeat from run to run.
+the first probe, whose region script was not kept, so the two runs may not
+have held the same registers.
 
 The band's own registers met timing: the worst PSDU register endpoint was
 ``g_link[0].u_psdu_pin.out_valid`` at +12.8 ps. The failing endpoints were
