@@ -10,8 +10,28 @@ laid out in the base's outline with the base's pins, supply straps and port
 budgets, so that it takes the base's place in today's top floorplan. It
 signed off at 1.2 GHz with setup +15.8 ps at SS and hold +9.9 ps at FF (run
 record "Speed grade: the frozen RTL at 1.2 GHz"). The base, the ECO revision
-and the compact level ship again unchanged. The commit of the release and
-its release runs are given below once they have run.
+and the compact level ship again unchanged. Release 1.2 is commit 8f69b29 of
+the main branch.
+
+All four configurations passed ``signoff run --release`` on commit 8f69b29,
+in a clean checkout that ran ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` under ``env -i`` with an empty ``HOME``:
+
+==================================== ========== ============ =========
+Configuration                        Run on     Verdict      Checks
+==================================== ========== ============ =========
+``signoff/bayamo_tbp.toml``          8f69b29    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_eco.toml``      8f69b29    SIGNOFF PASS 30 passed
+``signoff/bayamo_tbp_compact.toml``  8f69b29    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_fast.toml``     8f69b29    SIGNOFF PASS 29 passed
+==================================== ========== ============ =========
+
+That checkout rebuilt the four layouts, passed the own checks of each and ran
+the four whole sign-offs in 104 minutes on 2026-12-25 (sign-off version
+1.6d, 8 cores a run). The record check of each run passed, the main figures
+came out as recorded, and each routed DEF was identical to the one of its
+recorded run (run record "Release 1.2: sign-off of all four configurations
+from a clean checkout"). The later commits add records and documents only.
 
 What changed since release 1.1:
 
@@ -44,8 +64,8 @@ sampled 77 of its 384 windows, its 2,281 hold buffers sit mostly on the input
 pin paths as in the base, and its models are up to 5.9 ps off for hold on the
 long-net QM descriptor pins, so a top should keep 6 ps of hold margin there.
 Sign-off's RTL equivalence left 93 of its 50,566 compare points to random
-cycles in its record run, and the project's own equivalence run proved its
-routed netlist.
+cycles in its record run and in the release run, and the project's own
+equivalence run proved its routed netlist.
 
 Release 1.1
 -----------

@@ -35,8 +35,9 @@ frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
 (2026-12-24-eco.rst, commit f4cfc0f), and the compact level
 (2026-12-25-compact.rst, commit 7f2d5e2), the 1.2 GHz level
 (2026-12-25-fast.rst, layout of commit fe44181), and the release runs of all three
-from a clean checkout of commit b53ddd4 (2026-12-25-release-1.1.rst), which
-repeated those figures. runs/signoff.csv holds the main
+from a clean checkout of commit b53ddd4 (2026-12-25-release-1.1.rst), and
+of all four from a clean checkout of commit 8f69b29
+(2026-12-25-release-1.2.rst), which repeated those figures. runs/signoff.csv holds the main
 figures of the last whole sign-off of each configuration, written by
 ``signoff run --record``, and the sign-off's record check compares later runs
 with it. The WNS of the ECO and compact rows is against the after-ECO
