@@ -54,7 +54,7 @@ ECO and compact runs and 93 in the 1.2 GHz run, the budget multiply's product
 registers, and the project's own equivalence runs prove the routed netlists.
 
 In the same checkout, ``make views`` then wrote the hand-off views of the
-four layouts, and their model checks agreed with the blocks within 0.6 ps at
+four layouts, and their model checks agreed with the blocks within 0.64 ps at
 SS and FF. ``make top-trial`` passed on each of them. The slacks with the
 models differed from flat timing by up to 5.1 ps on the long-net pins of
 link 2's QM descriptor in the three earlier layouts and up to 5.9 ps (hold at
