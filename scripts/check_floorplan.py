@@ -98,9 +98,10 @@ def read_def(path):
                     pin["layers"].add(words[words.index("LAYER") + 1])
                     corners = [float(n) for n in re.findall(r"-?\d+", line.split("LAYER")[1])[1:]]
                     pin.setdefault("shapes", []).append(corners)
-                match = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                match = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
                 if match:
                     pin["place"] = (float(match.group(2)), float(match.group(3)))
+                    pin["orientation"] = match.group(4)
     dbu = design["dbu"]
     design["die"] = [value / dbu for value in design["die"]]
     design["components"] = {
