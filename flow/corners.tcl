@@ -1,6 +1,7 @@
 # Design and libraries at the slow and fast corners, for the stages from the clock tree on
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/libraries.tcl
 
 # timing views
 # The macros have a typical view only, which serves both corners.
@@ -10,9 +11,10 @@ foreach {corner process} {slow SS fast FF} {
     foreach group {AO INVBUF OA SIMPLE} {
       # The released levels read every release of a library. A level that
       # sets FIRST_RELEASE_ONLY reads the first, which is what sign-off reads.
-      set releases [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]
       if {[info exists ::env(FIRST_RELEASE_ONLY)]} {
-        set releases [lindex [lsort $releases] 0]
+        set releases [first_release $lib_dir $group $vt $process]
+      } else {
+        set releases [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]
       }
       foreach lib $releases {
         read_liberty -corner $corner $lib

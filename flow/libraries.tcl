@@ -2,10 +2,14 @@
 # them. The kit ships a later second release of the FF SIMPLE RVT library, so
 # only the first release of each standard cell library is read.
 
+proc first_release {lib_dir group vt process} {
+  return [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]
+}
+
 proc read_cell_libraries {lib_dir vt_flavours process} {
   foreach vt $vt_flavours {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]
+      read_liberty [first_release $lib_dir $group $vt $process]
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
   }
