@@ -5,7 +5,7 @@
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_DIR ?= build/eco
 ECO_SDC := constraints/func_eco.sdc
-ECO_SCRIPTS := flow/corners.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_dump.tcl
+ECO_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_dump.tcl
 
 # Scan enable stays free, as in routing, so that hold repair sees the shift
 # paths too. The thread count is fixed as for the base.
