@@ -18,6 +18,7 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-25 compact, 70%    sign-off      +18.5    0      +9.1 (FF)  0        0         86,336
 2026-12-25 1.2 GHz, first  detailed      +1.2     0      +8.3 (FF)  0        not run   88,452
 2026-12-25 1.2 GHz, pins   sign-off      +15.8    0      +9.9 (FF)  0        0         88,419
+2026-12-25 compact probe   global route  -105.5   -243.4 +4.5 (FF)  0        not run   86,424
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -26,7 +27,10 @@ give sign-off's slack. From the row "PHY at 65%" on, the flow times the PHY
 ports at their after-ECO budget, so its WNS is against 65% there, while
 sign-off's is against the base 55%. The DRC column counts sign-off's judged markers in its
 sampled windows, and the router reported no violation in any routed run. The
-cell counts are standard cells after routing, macros and taps aside.
+cell counts are standard cells after routing, macros and taps aside. The
+row "compact probe" is the compact level with its PSDU registers in a south
+band, stopped on its repaired global routes, whose figures are the flow's
+estimates there (run record of the 1.2 GHz level, section on that probe).
 
 The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
