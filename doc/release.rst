@@ -31,7 +31,12 @@ the four whole sign-offs in 104 minutes on 2026-12-25 (sign-off version
 1.6d, 8 cores a run). The record check of each run passed, the main figures
 came out as recorded, and each routed DEF was identical to the one of its
 recorded run (run record "Release 1.2: sign-off of all four configurations
-from a clean checkout"). The later commits add records and documents only.
+from a clean checkout"). The later commits add records and documents, and
+two that change no result: 8fe283b makes ``scripts/pin_list.py`` read the DEF
+with the floorplan check's reader (the pin list came out the same), and
+8cd919d with 27b358d lets the corners script take the first library release
+from the shared procedure in ``flow/libraries.tcl``. The four routed DEFs
+rebuilt after them were byte for byte those of the release runs.
 
 What changed since release 1.1:
 
