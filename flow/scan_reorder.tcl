@@ -5,8 +5,9 @@
 # keeps its flops, but its clk part is now ordered by the flops' arrival at
 # the fast corner, latest first, in bands of 6 ps. Within a band the chain
 # runs by x, east and west in turn, and the last band runs west so that the
-# chain still ends near its scan_out pin. The clk_reg part and the lockup
-# latch stay as they were.
+# chain still ends near the west edge. A chain's first flop, which placement
+# put next to its scan_in pin, stays first, and the lockup latch and the
+# clk_reg flops behind it stay last.
 
 source [file dirname [info script]]/scan_chains.tcl
 
@@ -70,11 +71,13 @@ while {[set port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
     set net [[$inst findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
   }
 
-  # The part after the lockup latch is on clk; a chain without one is all clk.
+  # The clk part lies between the first flop and the lockup latch; a chain
+  # without one is all clk.
   set lockup [lsearch -index 1 $cells lockup]
-  set head [lrange $cells 0 $lockup]
-  set part [lrange $cells [expr {$lockup + 1}] end]
-  set head_branch [expr {$lockup >= 0 ? "clk_reg" : "clk"}]
+  set tail_start [expr {$lockup >= 0 ? $lockup : [llength $cells]}]
+  set head [lrange $cells 0 0]
+  set part [lrange $cells 1 [expr {$tail_start - 1}]]
+  set tail [lrange $cells $tail_start end]
 
   set keyed {}
   foreach cell $part {
@@ -96,16 +99,8 @@ while {[set port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
   }
 
   # stitch the clk part again
-  if {$lockup >= 0} {
-    set previous [[[lindex $head end 0] findITerm Q] getNet]
-  } else {
-    set previous [$port getNet]
-  }
-  set ordered_cells {}
-  foreach cell $head {
-    lassign $cell inst kind
-    lappend ordered_cells [list $inst $kind [expr {$kind eq "lockup" ? "clk_reg" : $head_branch}]]
-  }
+  set previous [[[lindex $head 0 0] findITerm QN] getNet]
+  set ordered_cells [list [list [lindex $head 0 0] flop clk]]
   foreach entry $order {
     set inst [lindex $entry 0]
     set si [$inst findITerm SI]
@@ -114,9 +109,17 @@ while {[set port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
     set previous [[$inst findITerm QN] getNet]
     lappend ordered_cells [list $inst flop clk]
   }
-  set gate_input [$gate findITerm A]
-  $gate_input disconnect
-  $gate_input connect $previous
+  if {$tail eq {}} {
+    set next_input [$gate findITerm A]
+  } else {
+    set next_input [[lindex $tail 0 0] findITerm D]
+  }
+  $next_input disconnect
+  $next_input connect $previous
+  foreach cell $tail {
+    lassign $cell inst kind
+    lappend ordered_cells [list $inst $kind [expr {$kind eq "lockup" ? "clk" : "clk_reg"}]]
+  }
 
   lappend description [list $chain_index $ordered_cells]
   puts "scan reorder: chain $chain_index, [llength $order] clk flops in [llength $bands] arrival bands"

@@ -2,11 +2,13 @@
 #
 # Sixteen chains of equal length, scan_in[i] to scan_out[i], in placement
 # order. The clk_reg flops come first, then the clk flops, each sorted by
-# height. Each chain takes the next band of that order, runs east along its
-# lower half and back west along its upper half, so that both ends lie near
-# the west edge. A lockup latch, transparent while the launching clock is
-# low, sits where a chain passes from clk_reg to clk. SDFH has only QN, so
-# every flop inverts.
+# height. The bands of that order go to the chains by the height of their
+# scan_in pins, lowest first. Each chain starts at the clk flop nearest to
+# its scan_in pin, then runs east along its band's lower half and back west
+# along its upper half, so that both ends lie near the west edge. The one
+# band with clk_reg flops takes them last, behind a lockup latch that is
+# transparent while the launching clock is low. SDFH has only QN, so every
+# flop inverts.
 
 source [file dirname [info script]]/scan_chains.tcl
 
@@ -87,17 +89,85 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set description {}
 set flops [lsort -integer -index 2 $flops]
 set flops [concat [lsearch -all -inline -index 3 $flops clk_reg] [lsearch -all -inline -index 3 $flops clk]]
-set start 0
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+# bands of equal length
+set bands {}
+set start 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set length [expr {$total / $chain_count + ($index < $total % $chain_count)}]
   set band [lrange $flops $start [expr {$start + $length - 1}]]
+  foreach flop $band {
+    set band_of([lindex $flop 0]) $index
+  }
+  lappend bands $band
   incr start $length
-  set half [expr {$length / 2}]
+}
+
+# chains by the height of their scan_in pins
+set pins {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend pins [list $chain [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pins [lsort -integer -index 2 $pins]
+
+proc distance {flop x y} {
+  return [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}]
+}
+
+# Each chain starts at the clk flop nearest to its scan_in pin, so that the
+# pin's net stays short. A head from another band is exchanged for the flop
+# of this band nearest to it, so that every band keeps its length.
+set heads {}
+set branch clk
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [lindex $pins $index] chain pin_x pin_y
+  set band [lindex $bands $index]
+  set head {}
+  foreach flop $flops {
+    if {[lindex $flop 3] ne $branch || [dict exists $heads [lindex $flop 0]]} {
+      continue
+    }
+    if {$head eq {} || [distance $flop $pin_x $pin_y] < [distance $head $pin_x $pin_y]} {
+      set head $flop
+    }
+  }
+  set donor $band_of([lindex $head 0])
+  if {$donor != $index} {
+    set swap {}
+    foreach flop $band {
+      if {[lindex $flop 3] ne $branch || [dict exists $heads [lindex $flop 0]]} {
+        continue
+      }
+      if {$swap eq {} || [distance $flop [lindex $head 1] [lindex $head 2]] < [distance $swap [lindex $head 1] [lindex $head 2]]} {
+        set swap $flop
+      }
+    }
+    set donor_band [lindex $bands $donor]
+    lset donor_band [lsearch -exact -index 0 $donor_band [lindex $head 0]] $swap
+    lset bands $donor $donor_band
+    lset band [lsearch -exact -index 0 $band [lindex $swap 0]] $head
+    lset bands $index $band
+    set band_of([lindex $swap 0]) $donor
+    set band_of([lindex $head 0]) $index
+  }
+  dict set heads [lindex $head 0] $chain
+  set head_of($chain) $head
+  puts [format "scan chain %d: head %s, %.1f um from scan_in" $chain [[lindex $head 0] getName] \
+    [expr {[distance $head $pin_x $pin_y] / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [lindex $pins $index 0]
+  set band [lsort -integer -index 2 [lindex $bands $index]]
+  set length [llength $band]
+  set head $head_of($chain)
+  set band [lsearch -exact -all -inline -not -index 0 $band [lindex $head 0]]
+  set half [expr {[llength $band] / 2}]
   set order [concat \
     [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  set order [concat [lsearch -all -inline -index 3 $order clk_reg] [lsearch -all -inline -index 3 $order clk]]
+  set order [concat [list $head] [lsearch -all -inline -index 3 $order clk] [lsearch -all -inline -index 3 $order clk_reg]]
 
   set previous [port_net "scan_in\[$chain\]"]
   set branch [lindex $order 0 3]
@@ -145,4 +215,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $chain: $length flops[expr {[llength $cells] > $length ? ", one lockup latch" : ""}]"
 }
 
-write_scan_chains $results/scan_chains.json $description
+write_scan_chains $results/scan_chains.json [lsort -integer -index 0 $description]

@@ -6,3 +6,14 @@ register_region dma_pin_registers [list [expr {$macro_block_east + $macro_halo}]
 # DMA pins on the eastern third of the north edge, over link 2's macros
 set dma_pins_left [expr {$die_width * 2.0 / 3.0}]
 set dma_pin_region [format "top:%.2f-%.2f" $dma_pins_left [expr {$die_width - 1.0}]]
+
+# Each link's PHY trigger and PSDU registers fill a band along the south edge
+# under their own slice, where the link's PHY pins lie. The band's top stays
+# well inside the 20 um that the registers may stand from the edge.
+set phy_band_height 10.8
+for {set link 0} {$link < 3} {incr link} {
+  set slice_left [expr {$core_left + $west_band + $link * $slice_width}]
+  register_region phy${link}_pin_registers \
+    [list $slice_left $core_bottom [expr {$slice_left + $slice_width}] [expr {$core_bottom + $phy_band_height}]] \
+    [list "g_link?${link}?.u_psdu_pin.*" "g_link?${link}?.u_trigger.*"]
+}
