@@ -8,8 +8,10 @@ PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
 # The level's own outline and DMA pin files, and its placement density
 LEVEL_FLOW ?= flow/bayamo_tbp
 PLACE_DENSITY ?= 0.68
+# A level may source the base's outline and register files, so those count too.
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl $(wildcard $(LEVEL_FLOW)/pins.tcl $(LEVEL_FLOW)/pin_boxes.txt)
+  $(sort flow/bayamo_tbp/outline.tcl flow/bayamo_tbp/registers.tcl $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl) \
+  $(wildcard $(LEVEL_FLOW)/pins.tcl $(LEVEL_FLOW)/pin_boxes.txt)
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
 
 # Settings of a level for the layout scripts, as environment assignments
