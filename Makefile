@@ -18,7 +18,7 @@ include tools/pnr.mk
 # The check must first catch every fault planted in the bad case, which the
 # compact level's rules read too.
 FLOORPLAN_LEVEL ?= base
-check-floorplan: $(FLOW_DIR)/place.odb
+check-floorplan: $(FLOW_DIR)/final.gds
 	python3 scripts/check_floorplan.py --self-test --level $(FLOORPLAN_LEVEL) \
 	  tests/cases/floorplan_bad$(if $(filter-out base,$(FLOORPLAN_LEVEL)),_$(FLOORPLAN_LEVEL))
 	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) $(FLOW_DIR)

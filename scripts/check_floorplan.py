@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Check a floorplan and placement of bayamo_tbp against its floorplan and scan plan."""
+"""Check the floorplan, placement and routed layout of bayamo_tbp against its floorplan and scan plan."""
 
 import argparse
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -19,25 +20,36 @@ TRACK_GRID_UM = 0.048
 CHAIN_COUNT = 16
 SIGNAL_LAYERS = {"M4", "M5", "M6", "M7"}
 TOP_SIGNAL_LAYER = 7
+PHY_BAND_UM = 20.0
+SCAN_HEAD_UM = 20.0
+
+# A descriptor register of link 2 at the west edge leaves the stager's decode
+# of the ac and length fields a path of 150 to 200 um. The released layouts
+# keep these registers within 30 um of the entry_length registers, so 50 um
+# leaves 20 um of margin and still fails anything west of about x = 105 um.
+DESCRIPTOR_STAGER_UM = 50.0
 
 # Each level's utilization at the floorplan (lowest, highest), utilization
 # after placement, largest die, the edge and share of its length where the
-# TX DMA pins lie, and the band above the south edge that must hold the PHY
-# pin registers (None where the level sets none), and a list of pins that the
-# level must keep, under the flow folder
+# TX DMA pins lie, how far the TX DMA pin registers may stand from the east
+# core edge and the rows they must keep to (None for any), and a list of pins
+# that the level must keep, under the flow folder
 LEVELS = {
     "base": {"utilization": (0.60, 0.64), "placed_max": 0.72, "die_max_um2": None,
-             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": None},
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "dma_east_um": 25.0, "dma_rows_um": (75.0, 125.0)},
     "compact": {"utilization": (0.70, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
-                "dma": ("right", (0.0, 0.5)), "phy_band_um": None},
+                "dma": ("right", (0.0, 0.5)), "dma_east_um": 20.0, "dma_rows_um": None},
     "fast": {"utilization": (0.61, 0.64), "placed_max": 0.72, "die_max_um2": None,
-             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "phy_band_um": 20.0,
+             "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "dma_east_um": 25.0, "dma_rows_um": (75.0, 125.0),
              "pin_list": "bayamo_tbp_fast/pin_boxes.txt"},
 }
 
 LINK_COUNT = 3
 PHY_PIN_REGISTER = re.compile(r"^g_link\[(\d+)\]\.(u_psdu_pin|u_trigger)\.")
 FLOP_MASTER = re.compile(r"^(DFF|SDF)")
+DMA_PIN_REGISTER = re.compile(r"^u_dma_if\.g_link\[\d+\]\.u_\w+_pin\.")
+DESCRIPTOR_REGISTER = re.compile(r"^g_link\[2\]\.u_desc_pin\.(out_data\[(\d+)\]|out_valid)(\$|$)")
+STAGER_LENGTH_REGISTER = re.compile(r"^g_link\[2\]\.u_link\.u_stager\.entry_length_q")
 
 
 # where each port group must lie: edge, and a share of the edge's length
@@ -326,6 +338,124 @@ def check_scan(design, chains_path, errors):
     return lengths
 
 
+def centre(sizes, master, place):
+    x1, y1, x2, y2 = box(sizes, master, place)
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+def flop_count(design):
+    return sum(1 for master, _ in design["components"].values() if FLOP_MASTER.match(master))
+
+
+# Each chain must start next to its scan input, measured from the pin to the
+# centre of the first cell in the chain's order.
+def check_scan_heads(design, sizes, chains_path, errors):
+    with open(chains_path) as text:
+        chains = json.load(text)["chains"]
+    heads = []
+    for chain in chains:
+        cells = chain["cells"]
+        master, place = design["components"].get(cells[0]["instance"], (None, None)) if cells else (None, None)
+        if not cells or cells[0]["kind"] != "flop" or place is None:
+            errors.append(f"scan heads: {chain['scan_in']} does not start at a placed flop")
+            continue
+        pin = design["pins"].get(chain["scan_in"])
+        if pin is None or pin["place"] is None:
+            errors.append(f"scan heads: {chain['scan_in']} has no placed pin")
+            continue
+        x, y = centre(sizes, master, place)
+        heads.append((math.hypot(x - pin["place"][0], y - pin["place"][1]), chain["scan_in"]))
+    if not heads:
+        return "none measured"
+
+    far = [head for head in heads if head[0] > SCAN_HEAD_UM + 1e-6]
+    worst, worst_pin = max(heads)
+    if far:
+        errors.append(f"scan heads: {len(far)} of {len(chains)} chains start more than {SCAN_HEAD_UM:.1f} um "
+                      f"from their scan input, the worst {worst_pin} at {worst:.2f} um")
+    return (f"up to {worst:.2f} um from the scan input ({worst_pin}), "
+            f"{len(far)} of {len(chains)} chains over {SCAN_HEAD_UM:.1f} um")
+
+
+def check_dma_registers(design, sizes, east_um, rows_um, errors):
+    east = design["core"][2]
+    boxes = sorted((box(sizes, master, place), name) for name, (master, place) in design["components"].items()
+                   if DMA_PIN_REGISTER.match(name) and FLOP_MASTER.match(master) and place is not None)
+    if not boxes:
+        errors.append("dma pin registers: none is placed")
+        return "none found"
+
+    # The whole cell must lie in the region, so the west and the row edges are measured.
+    far = [(cell, name) for cell, name in boxes if cell[0] < east - east_um - 1e-6]
+    if far:
+        (x1, y1, _, _), name = far[0]
+        errors.append(f"dma pin registers: {len(far)} of {len(boxes)} reach more than {east_um:.0f} um from the east "
+                      f"core edge, the farthest west {name} at ({x1:.2f}, {y1:.2f})")
+    if rows_um is not None:
+        low, high = rows_um
+        off = sorted((max(low - cell[1], cell[3] - high), name, cell) for cell, name in boxes
+                     if cell[1] < low - 1e-6 or cell[3] > high + 1e-6)
+        if off:
+            _, name, (x1, y1, _, _) = off[-1]
+            errors.append(f"dma pin registers: {len(off)} of {len(boxes)} leave the rows from y {low:.0f} to "
+                          f"{high:.0f} um, the farthest out {name} at ({x1:.2f}, {y1:.2f})")
+    west = boxes[0][0][0]
+    return (f"{len(boxes)}, x {west:.2f} to {max(cell[2] for cell, _ in boxes):.2f} um "
+            f"({east - west:.2f} um from the east core edge), "
+            f"y {min(cell[1] for cell, _ in boxes):.2f} to {max(cell[3] for cell, _ in boxes):.2f} um")
+
+
+# Link 2's descriptor registers that its stager decodes in the next cycle:
+# the ac and length fields (out_data[15:0]) and out_valid
+def check_descriptor_registers(design, sizes, errors):
+    stager = [centre(sizes, master, place) for name, (master, place) in design["components"].items()
+              if STAGER_LENGTH_REGISTER.match(name) and FLOP_MASTER.match(master) and place is not None]
+    registers = []
+    for name, (master, place) in design["components"].items():
+        match = DESCRIPTOR_REGISTER.match(name)
+        if match and FLOP_MASTER.match(master) and place is not None \
+                and (match.group(2) is None or int(match.group(2)) < 16):
+            registers.append((name, centre(sizes, master, place)))
+    if not stager:
+        errors.append("descriptor registers: no entry_length register of link 2's stager is placed")
+    if len(registers) != 17:
+        errors.append(f"descriptor registers: {len(registers)} of the 17 of link 2's out_data[15:0] and out_valid "
+                      "are placed")
+    if not stager or not registers:
+        return "none measured"
+
+    stager_x = sum(x for x, _ in stager) / len(stager)
+    stager_y = sum(y for _, y in stager) / len(stager)
+    distances = sorted(((math.hypot(x - stager_x, y - stager_y), name) for name, (x, y) in registers), reverse=True)
+    far = [entry for entry in distances if entry[0] > DESCRIPTOR_STAGER_UM + 1e-6]
+    worst, worst_name = distances[0]
+    if far:
+        errors.append(f"descriptor registers: {len(far)} of {len(distances)} of link 2 stand more than "
+                      f"{DESCRIPTOR_STAGER_UM:.0f} um from its stager's entry_length registers, "
+                      f"the worst {worst_name} at {worst:.2f} um")
+    return (f"{len(distances)}, up to {worst:.2f} um ({worst_name}) from the centre of the stager's "
+            f"entry_length registers at ({stager_x:.2f}, {stager_y:.2f})")
+
+
+# Rules that hold on the placed and on the routed layout alike. Findings and
+# figures name the layout's DEF.
+def check_layout(label, design, sizes, chains_path, floorplan_flops, level, errors, figures):
+    found = []
+    lengths = check_scan(design, chains_path, found)
+    flops = flop_count(design)
+    if flops != floorplan_flops:
+        found.append(f"flops: {flops} flop cells, {floorplan_flops} in floorplan.def")
+    rules = LEVELS[level]
+    figures[f"scan chains, {label}"] = (f"{len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} "
+                                        f"flops, {flops} flop cells against {floorplan_flops} in floorplan.def")
+    figures[f"scan heads, {label}"] = check_scan_heads(design, sizes, chains_path, found)
+    figures[f"PHY pin registers, {label}"] = check_phy_band(design, sizes, PHY_BAND_UM, found)
+    figures[f"TX DMA pin registers, {label}"] = check_dma_registers(
+        design, sizes, rules["dma_east_um"], rules["dma_rows_um"], found)
+    figures[f"link 2 descriptor registers, {label}"] = check_descriptor_registers(design, sizes, found)
+    errors.extend(f"{label}: {finding}" for finding in found)
+
+
 def check_settings(flow_dir, errors):
     for path in sorted(glob.glob(os.path.join(flow_dir, "**", "*.tcl"), recursive=True)):
         with open(path) as text:
@@ -343,14 +473,17 @@ def check_settings(flow_dir, errors):
 
 def run(folder, flow_dir, platform, level):
     errors = []
-    paths = {name: os.path.join(folder, name) for name in ("floorplan.def", "place.def", "scan_chains.json")}
-    for path in paths.values():
-        if not os.path.isfile(path):
-            return [f"missing {path}"], {}
+    names = ("floorplan.def", "place.def", "scan_chains.json", "final.def", "cts_scan_chains.json")
+    paths = {name: os.path.join(folder, name) for name in names}
+    missing = [path for path in paths.values() if not os.path.isfile(path)]
+    if missing:
+        return [f"missing {path}" for path in missing], {}
     sizes = lef_sizes(platform)
     floorplan = read_def(paths["floorplan.def"])
     placed = read_def(paths["place.def"])
-    unknown = {m for m, _ in list(floorplan["components"].values()) + list(placed["components"].values())} - set(sizes)
+    routed = read_def(paths["final.def"])
+    masters = {master for design in (floorplan, placed, routed) for master, _ in design["components"].values()}
+    unknown = masters - set(sizes)
     if unknown:
         return [f"no LEF size for {sorted(unknown)[:3]}"], {}
 
@@ -375,23 +508,23 @@ def run(folder, flow_dir, platform, level):
     check_straps(placed, macros, errors)
     check_keepouts(placed, sizes, macros, errors)
     check_pins(placed, level, errors)
-    lengths = check_scan(placed, paths["scan_chains.json"], errors)
     check_settings(flow_dir, errors)
     figures = {
         "core": f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die_area:.0f} um2",
         "utilization": f"{100 * start:.1f}% at the floorplan, {100 * end:.1f}% placed",
-        "scan chains": f"{len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops",
     }
     if rules.get("pin_list"):
         figures["pins"] = check_pin_list(placed, os.path.join(flow_dir, rules["pin_list"]), errors)
-    if rules["phy_band_um"] is not None:
-        figures["PHY pin registers"] = check_phy_band(placed, sizes, rules["phy_band_um"], errors)
+
+    floorplan_flops = flop_count(floorplan)
+    check_layout("place.def", placed, sizes, paths["scan_chains.json"], floorplan_flops, level, errors, figures)
+    check_layout("final.def", routed, sizes, paths["cts_scan_chains.json"], floorplan_flops, level, errors, figures)
     return errors, figures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="folder with floorplan.def, place.def and scan_chains.json")
+    parser.add_argument("folder", help="folder with floorplan.def, place.def, final.def and their scan chain files")
     parser.add_argument("--level", choices=sorted(LEVELS), default="base")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts whose settings are checked")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))

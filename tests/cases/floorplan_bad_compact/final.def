@@ -1,0 +1,1 @@
+../floorplan_bad/final.def
