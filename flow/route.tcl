@@ -22,6 +22,8 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -global_routing
 write_stage_summary global_route
+report_checks -path_delay max -group_path_count 60 -format end -scenes slow > $results/global_route_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full -digits 1 -scenes slow >> $results/global_route_timing.rpt
 
 # repair on the global routes
 repair_design
@@ -38,6 +40,15 @@ check_placement -verbose
 global_route
 estimate_parasitics -global_routing
 write_stage_summary global_route_repaired
+report_checks -path_delay max -group_path_count 60 -format end -scenes slow > $results/global_route_repaired_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full -digits 1 -scenes slow \
+  >> $results/global_route_repaired_timing.rpt
+write_db $results/global_route.odb
+
+# A trial of a floorplan is judged here, before detailed routing.
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
+  exit
+}
 
 # ASAP7 has no antenna rules, so this check is expected to find nothing.
 set antenna_violations [check_antennas -report_file $results/route_antenna.rpt]
