@@ -31,4 +31,4 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold a scan chain's data for half a cycle where the chain passes from the clk_reg branch to the clk branch"
+reason = "lockup latches hold a scan chain's data for half a cycle where the chain passes from the clk branch to the clk_reg branch"

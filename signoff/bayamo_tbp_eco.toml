@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold a scan chain's data for half a cycle where the chain passes from the clk_reg branch to the clk branch"
+reason = "lockup latches hold a scan chain's data for half a cycle where the chain passes from the clk branch to the clk_reg branch"
 
 # The base is read from its DEF, because the sign-off tools can't read the
 # layout tool's own database. Its pins and their order change by design. The
