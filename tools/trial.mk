@@ -20,6 +20,9 @@ TRIAL_PERIOD ?= $(shell awk '$$1 == "period" { print $$2 + 0 }' $(TRIAL_PERIOD_F
 TRIAL_DIR := build/top-trial/$(TRIAL_REVISION)
 TRIAL_CHECK := $(TRIAL_DIR)/check
 TRIAL_BAD_CASES := tests/cases/trial_bad
+TRIAL_LONG_NETS_BAD := tests/cases/long_nets_bad
+# routed DEF of the layout that the views were written from
+TRIAL_DEF := $(VIEWS_FROM_$(TRIAL_REVISION))/final.def
 TRIAL_LAYOUT_SCRIPTS := flow/views.tcl flow/libraries.tcl flow/trial_common.tcl flow/trial_top.tcl flow/trial_route.tcl
 TRIAL_LAYOUT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.lef bayamo_tbp_ss.lib bayamo_tbp_ff.lib)
 TRIAL_FLAT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.v bayamo_tbp_ss.spef bayamo_tbp_ff.spef)
@@ -68,6 +71,9 @@ TRIAL_ACCESS = $(if $(1),TRIAL_ACCESS_FAULTS=1) TRIAL_DB=$(TRIAL_DIR)/trial_top.
   TRIAL_SAMPLE_FILE=$(TRIAL_DIR)/sample.txt TRIAL_DRC=$(TRIAL_DIR)/route_drc.rpt \
   laypnr -threads $(TRIAL_THREADS) -no_splash -exit flow/trial_access.tcl > $(2) 2>&1
 
+# long-net table: model, routed DEF, output
+TRIAL_LONG_NETS = python3 scripts/long_nets.py --lib $(1) --def $(2) --long-net-ff $(TRIAL_LONG_NET_FF) > $(3) 2>&1
+
 # bad case: log, file of expected lines (extended regular expressions)
 define trial_expect
 	while read -r pattern; do \
@@ -76,15 +82,25 @@ define trial_expect
 endef
 
 # Each check must first fail on its bad case. The access check gets a routed
-# top with planted faults, and the FF comparison the session that read the
-# SS model. The real checks all run before the target fails, so that every
+# top with planted faults, the FF comparison the session that read the SS
+# model, and the long-net table a small model and DEF with two PHY inputs over
+# the limit. The real checks all run before the target fails, so that every
 # finding is printed.
+# The routed DEF is read only if the database beside it is the one in the
+# views' stamp, because a layout rebuilt after the views would give net
+# lengths that do not belong to the model's capacitances.
 top-trial: $(TRIAL_DIR)/trial_top.odb
 	@for file in $(TRIAL_FLAT_VIEWS); do \
 	  test -s $$file || { echo "top-trial: $$file is missing, build the views first (make views-$(TRIAL_REVISION))"; exit 1; }; \
 	done
+	@test -s $(TRIAL_DEF) || { echo "top-trial: $(TRIAL_DEF) is missing, the level's layout is not built"; exit 1; }
+	@database=$(dir $(TRIAL_DEF))final.odb; \
+	stamp=$$(sha256sum $$database) && grep -Fqx "$$stamp" $(TRIAL_VIEWS)/views.inputs \
+	  || { echo "top-trial: $$database is not the database of the views in $(TRIAL_VIEWS), build them again (make views-$(TRIAL_REVISION))"; exit 1; }
 	rm -rf $(TRIAL_CHECK)
 	mkdir -p $(TRIAL_CHECK)
+	! $(call TRIAL_LONG_NETS,$(TRIAL_LONG_NETS_BAD)/bayamo_tbp_ss.lib,$(TRIAL_LONG_NETS_BAD)/final.def,$(TRIAL_CHECK)/long_nets_bad.txt)
+	@$(call trial_expect,$(TRIAL_CHECK)/long_nets_bad.txt,$(TRIAL_LONG_NETS_BAD)/expected.txt)
 	! $(call TRIAL_ACCESS,faults,$(TRIAL_CHECK)/access_faults.log)
 	@$(call trial_expect,$(TRIAL_CHECK)/access_faults.log,$(TRIAL_BAD_CASES)/access_faults.txt)
 	$(call TRIAL_TIMING,SS,model,$(TRIAL_VIEWS)/bayamo_tbp_ss.lib,$(TRIAL_CHECK)/model_ss.txt)
@@ -98,11 +114,12 @@ top-trial: $(TRIAL_DIR)/trial_top.odb
 	$(call TRIAL_ACCESS,,$(TRIAL_CHECK)/access.log) || status=1; \
 	$(call TRIAL_COMPARE,$(TRIAL_CHECK)/model_ss.txt,$(TRIAL_CHECK)/flat_ss.txt,$(TRIAL_CHECK)/compare_ss.log,ss) || status=1; \
 	$(call TRIAL_COMPARE,$(TRIAL_CHECK)/model_ff.txt,$(TRIAL_CHECK)/flat_ff.txt,$(TRIAL_CHECK)/compare_ff.log,ff) || status=1; \
-	for log in access compare_ss compare_ff; do \
-	  grep -h "^access:\|^trial compare\|^Error" $(TRIAL_CHECK)/$$log.log; \
-	  grep -h "^FAIL" $(TRIAL_CHECK)/$$log.log | head -10; \
-	  findings=$$(grep -c "^FAIL" $(TRIAL_CHECK)/$$log.log); \
-	  test $$findings -le 10 || echo "... $$findings FAIL lines in all, see $(TRIAL_CHECK)/$$log.log"; \
+	$(call TRIAL_LONG_NETS,$(TRIAL_VIEWS)/bayamo_tbp_ss.lib,$(TRIAL_DEF),$(TRIAL_CHECK)/long_nets.txt) || status=1; \
+	for log in access.log compare_ss.log compare_ff.log long_nets.txt; do \
+	  grep -h "^access:\|^trial compare\|^long nets:\|^Error\|^Traceback" $(TRIAL_CHECK)/$$log; \
+	  grep -h "^FAIL" $(TRIAL_CHECK)/$$log | head -10; \
+	  findings=$$(grep -c "^FAIL" $(TRIAL_CHECK)/$$log); \
+	  test $$findings -le 10 || echo "... $$findings FAIL lines in all, see $(TRIAL_CHECK)/$$log"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "top-trial $(TRIAL_REVISION): FAIL, findings above"; exit 1; fi; \
 	echo "top-trial $(TRIAL_REVISION): PASS"
