@@ -66,12 +66,14 @@ global_connect
 
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
-# What hold misses on the extracted wires is mended on them, and the changed
-# nets are routed again.
+# What misses on the extracted wires is mended on them, and the changed nets
+# are routed again. Setup keeps the 5 ps that repair on the global routes
+# aimed at, because the 1.2 GHz level's fit check left those routes at up to
+# -31 ps, with an x1 cell driving a long wire and 36 ps of skew against it.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extraction
 report_hold_classes $results/route_hold_classes.rpt 6
-repair_routed_timing -rounds 2 -hold_margin 6 -extract_args $extraction
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 6 -extract_args $extraction
 detailed_route -check_only -output_drc $results/route_drc_check.rpt
 set report [open $results/route_drc_check.rpt]
 set drc_count [regexp -all {violation type} [read $report]]
