@@ -327,13 +327,20 @@ covers them.
 We expect about 20,000 flops. They form 16 balanced chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``, about 1,250 flops each, so one load
 takes 1,250 shifts, or 6.25 us at 200 MHz. The chains are ordered by location
-after the first global placement, which keeps the scan wiring short.
+after the first global placement, which keeps the scan wiring short. Each
+chain starts at the ``clk`` flop nearest to its ``scan_in`` pin, within 20 um
+of it, so that the pin's net inside the block stays short and the hand-off
+model of the pin stays exact. The flop is taken from whichever chain held it
+and exchanged for one near it, so the chains stay balanced and no flop is
+added. After the clock tree the rest of each chain is ordered again by clock
+arrival, with its first flop kept.
 
 Where a chain passes from one clock branch to another with a large skew
 between them (``clk`` to the ``clk_reg`` branch, or between gated branches),
 a lockup latch is placed between the two flops. It is transparent while the
 launching clock is low, so the next flop sees the data half a period later and
-the shift has no hold problem across the branches.
+the shift has no hold problem across the branches. The one chain that holds
+the ``clk_reg`` flops takes them last, behind its latch.
 
 Each ``scan_out`` bit is ANDed with ``scan_en``, so the outputs are constant
 low in ``func`` and need no functional budget. The non-scan flops are the four
@@ -435,9 +442,14 @@ logic. Inside a slice, from north to south:
 - the framer and the PHY port registers along the south edge.
 
 The ``clk`` pin sits in the middle of the south edge, next to the PHY and
-framer registers, whose port budgets are the tightest. The DMA pin registers
-stand against the east edge in the rows beside link 2's image block (about
-y = 80 to 105 um), with the extra register stage of the DMA ports behind them.
+framer registers, whose port budgets are the tightest. Each link's PHY trigger
+and PSDU registers, skid registers included, are held in a band 10.8 um high
+along the south edge under the link's slice, so that every PHY port is
+registered at its pins. The DMA pin registers stand against the east edge in
+the rows beside link 2's image block (y = 75 to 125 um), with the extra
+register stage of the DMA ports behind them. Link 2's QM descriptor registers
+are left beside link 2's stager, which decodes each descriptor in the cycle
+after them (section Port registers at the pins).
 
 The pin count follows from the interface tables:
 
@@ -677,20 +689,41 @@ along the south edge. The channels stay 10 um wide, because each carries the
 278 signal pins of two facing image macros on M4, and the halos stay 2 um.
 
 The TX DMA now enters from the east into all three links' stagers. Its 846
-pin registers are held in a region between link 2's image block and the east
-edge (x = 196.7 to 215.6 um, y = 28 to 83 um, about 1,040 um2). The region
-spans the height of the descriptor macros, where the stagers' write paths to
-the macros start, and reaches down into the rows where the framers take the
-tail beats. The second register stage of the DMA ports is left to the placer,
-so that each link's stage lands near its own stager. The QM and PHY pin
-registers are left to the placer too. Held in bands at their edges, link 2's
-QM descriptor registers missed setup by 295 ps at placement, because the
-stager decodes each descriptor in the next cycle and the QM ports have no
-second stage, and the PSDU registers alone cost 20 ps on the global routes
-(run record "Compact level: the frozen netlist at 70% for the revised
-floorplan"). Link 0's stager is then
-up to about 190 um from the pin registers, which the full cycle of that stage
-covers (about 0.16 ns of buffered wire).
+pin registers are held in a strip 11.2 um wide against the east edge
+(x = 204.3 to 215.6 um, y = 28 to 83 um, 618 um2). The strip spans the height
+of the descriptor macros, where the stagers' write paths to the macros start,
+and reaches down into the rows where the framers take the tail beats. The
+second register stage of the DMA ports and the pin registers' input muxes
+are left to the placer, in the rows between the strip and link 2's image
+block, so that each link's stage lands near its own stager. Each link's PHY
+trigger and PSDU registers are held in a band 3.24 um high (12 rows) along the
+south edge under the link's slice.
+
+The detailed placer keeps every other cell out of a register region, so a
+region's rows that its registers leave empty are lost to the logic around it.
+In this core, 70% full, that decides the regions' sizes. A first layout of
+release 1.3 took the base's PHY band of 10.8 um and the released DMA region
+(19 um wide). The bands then held 79 um2 of flops in 697 um2 a link (11%),
+the rows just above them were 96% full, the DMA region was 24% full, and the
+repaired global routes missed setup by 81.2 ps on TX DMA inputs (an x1 input
+mux on a 27 fF detour) and by 34.6 ps on a fit check. Each region is
+therefore sized for its registers, the bands at 38% and the DMA strip at 50%
+of their area. That gave -7.8 ps on one fit check endpoint on the repaired
+global routes and +11.6 ps after detailed routing (run record "Release 1.3:
+port registers at the pins"). The regions now take 1,245 um2 of the 18,362 um2
+of cell rows instead of 3,130 um2, so the other cells fill 67% of the rows
+left to them at the floorplan instead of 76%. The placement density stays at
+0.68, just above that fill, so that the placer spreads them evenly. A higher
+density would pack the rows beside the DMA strip, where the first layout's
+detour came from, and a lower one is below the fill.
+
+Link 2's QM descriptor registers stay beside link 2's stager. Held in the
+west band, they missed setup by 295 ps at placement, because the stager
+decodes each descriptor in the next cycle and the QM ports have no second
+stage (run record "Compact level: the frozen netlist at 70% for the revised
+floorplan"). Link 0's stager is up to about 190 um from the DMA pin
+registers, which the full cycle of the second stage covers (about 0.16 ns of
+buffered wire).
 
 Pins
 ~~~~
