@@ -1,19 +1,19 @@
 name,figure,value
-bayamo_tbp,bench_cycles,20709
+bayamo_tbp,bench_cycles,14295
 bayamo_tbp,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp,bench_trigger_to_psdu_cycles,12
-bayamo_tbp,cell_area_um2,12929.9
+bayamo_tbp,cell_area_um2,12964.6
 bayamo_tbp,core_area_um2,34357.5
 bayamo_tbp,die_area_um2,36011
 bayamo_tbp,excepted_endpoints,0
 bayamo_tbp,exceptions,2
-bayamo_tbp,hold_slack_ns,0.008993
+bayamo_tbp,hold_slack_ns,0.005941
 bayamo_tbp,period_ns,0.909
-bayamo_tbp,power_mw,141.999
-bayamo_tbp,setup_slack_ns,0.024726
+bayamo_tbp,power_mw,143.777
+bayamo_tbp,setup_slack_ns,0.027286
 bayamo_tbp,synth_cells,76707
 bayamo_tbp,timed_endpoints,68802
-bayamo_tbp,wire_length_um,786773
+bayamo_tbp,wire_length_um,825109
 bayamo_tbp_compact,bench_cycles,20709
 bayamo_tbp_compact,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_compact,bench_trigger_to_psdu_cycles,12
