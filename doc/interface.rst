@@ -161,14 +161,16 @@ Bits    Field              Meaning
 ======= ================== =====================================================
 
 The block accepts every descriptor that is offered while ``qmn_desc_ready`` is
-high. It drops and counts (``QM_ERRORS``) a descriptor whose AC is closed
-(``qmn_ac_open[ac]`` low when the descriptor reaches the stager), whose length
-is 0 or above 11,454, or whose reserved bits are not zero. It also drops a
-descriptor that was accepted at the pins before the QM took a report that
-reopens the descriptor's AC, even when the stager reaches it after the reopen,
-because the QM then offers that AC's MPDUs again from the reported count. Dropping never
-changes the candidates, so the QM keeps its order by offering every MPDU again
-after the report count, as described under Reports.
+high. It drops and counts (``QM_ERRORS``) a descriptor whose length is 0 or
+above 11,454, whose reserved bits are not zero, or whose candidate is closed
+(locked, reporting or full) when the descriptor reaches the stager. It also
+drops a descriptor that the pins took before the QM took the report that
+reopens its AC, in the same cycle or in the cycle after, even when the stager
+reaches it after the reopen, because the QM then offers that AC's MPDUs again
+from the reported count. Dropping never changes the candidates, so the QM
+keeps its order by offering every MPDU again after the report count, as
+described under Reports. When a descriptor reaches the stager, and what a
+trigger does to it, is given under Descriptors around a trigger.
 
 DMA command format
 ~~~~~~~~~~~~~~~~~~
@@ -313,11 +315,62 @@ locked after the command was sent               also after the candidate reopens
 Beat with no read of its kind outstanding       Accepted, dropped and counted in DMA_ERRORS.
 Staging and tail commands ready on one link     The tail command goes first.
 Trigger and descriptor for one candidate in     The trigger is judged on the entries complete
-the same cycle                                  when the solver registers its fit vectors. A
-                                                descriptor taken once the winner has locked is
-                                                dropped.
+the same cycle                                  in cycle 5. A descriptor for the winner's AC
+                                                that reaches the stager from cycle 7 on is
+                                                dropped, also one that waited in the pin
+                                                register while the stager was busy (see
+                                                Descriptors around a trigger).
 A reset in the middle of a transfer             See Resets.
 =============================================== ===============================================
+
+Descriptors around a trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stager takes one descriptor at a time, in order of arrival. When it is
+idle, it takes a descriptor in the cycle after the pins take it. While it is
+busy with earlier descriptors, their staging reads included, a descriptor
+waits in the pin register, however early the pins took it. Cycles count from
+the trigger's acceptance at the pins (cycle 0), as in the plan (section
+Pipeline and latency). The fit takes the entries that are complete in cycle
+5, and the winner's lock acts on the stager in cycle 7.
+
+A descriptor for the winner's AC has the outcome that the cycle in which it
+reaches the stager gives:
+
+=============== =============== =================================================
+Reaches the     Taken at the    Outcome
+stager in cycle pins, stager
+                idle
+=============== =============== =================================================
+2 or earlier    1 or earlier    Kept, and in the fit if its entry is complete in
+                                cycle 5. An entry with no MPDU bytes below byte
+                                2048 always is. One that still waits for staging
+                                data is kept as in the next row.
+3 to 6          2 to 5          Kept as an entry that this PPDU does not send. It
+                                is emptied with the winner at the last PSDU beat,
+                                and the QM offers its MPDU again after the report.
+7 or later      6 or later      Dropped and counted in ``QM_ERRORS``, also when the
+                                stager reaches it after the report.
+=============== =============== =================================================
+
+For the other three ACs a trigger decides only the fit. A descriptor that
+reaches the stager by cycle 2 takes part if its entry is complete in cycle 5,
+and every descriptor is kept unless its candidate is full.
+
+``qmn_ac_open[a]`` falls three cycles after the stager takes the ``ENTRIES``-th
+entry of candidate ``a``, which is four cycles after the pins take it when the
+stager is idle. While earlier descriptors wait for staging data, the delay has
+no bound, so the QM can't rely on ``qmn_ac_open`` to stop at ``ENTRIES``. A
+descriptor that reaches a full candidate is dropped and counted, and the QM
+offers it again after that AC's next report, like every MPDU past
+``mpdus_sent``.
+
+The QM must not take a report while a descriptor of the report's AC waits on
+its port, offered and not yet taken. If the pins took that descriptor from the
+second cycle after the report on, the stager would keep it ahead of the MPDUs
+that the QM offers again, out of order. ``qmn_ac_open[a]`` rises in the third
+cycle after the QM takes the report, and the QM offers the AC again from then
+on.
 
 DMA contract
 ~~~~~~~~~~~~

@@ -97,9 +97,10 @@ writes the words of subframe ``k`` that lie below word 512:
    2048. The last word of the MPDU has zero bytes past ``len_k``.
 
 An entry is complete once all its words below word 512 are written. An entry
-that lies wholly above word 512 is complete as soon as it is taken. A
-candidate counts its complete entries, and entries complete in order. Only
-complete entries take part in the fit.
+with no MPDU bytes below byte 2048 needs no staging read, and it counts as
+complete from the third cycle after the stager takes it. A candidate counts
+its complete entries, and entries complete in order. Only complete entries
+take part in the fit.
 
 The stager issues no staging read from a trigger's acceptance until the framer
 has issued the last tail command of that PPDU, or has found that it needs
@@ -141,8 +142,9 @@ is 14,699,998 bytes (UL Length 4095, 4x996 tones, MCS 13, eight streams,
 Fit and Preferred AC
 --------------------
 
-The fit uses the prefix sums and complete entries as they stand in the cycle
-in which the solver registers its fit vectors. For each candidate ``c`` the
+The fit uses the prefix sums and complete entries as they stand in cycle 5
+of the trigger, the cycle in which ``B`` is ready (section Pipeline and
+latency). For each candidate ``c`` the
 solver finds ``K_c``, the largest ``k`` with
 ``P_k <= B``, ``k`` at most the candidate's complete entries, and ``k`` at most
 ``max_mpdus`` (LINK_CFG), or 0 if there is none. It carries ``F_c = P_(K_c)``
@@ -202,8 +204,8 @@ A candidate is open, locked or reporting:
 
 - It is open while it can take descriptors. ``qmn_ac_open[a]`` is high while
   candidate ``a`` is open and holds fewer than ``ENTRIES`` entries.
-- The winner locks when its trigger is accepted. The stager then writes
-  neither its macros nor its prefix sums.
+- The winner locks in cycle 7 of its trigger (section Pipeline and latency).
+  The stager then writes neither its macros nor its prefix sums.
 - When the PHY accepts the last PSDU beat at the pins, the winner is emptied and becomes
   reporting. The framer and the macros are free from then on.
 - When the QM accepts the PPDU's report the candidate is open again.
@@ -230,24 +232,29 @@ Pipeline and latency
 --------------------
 
 The cycle count starts at 0 when the trigger is accepted at the input pins. The
-first PSDU beat must be valid at the output pins by cycle 16.
+first PSDU beat must be valid at the output pins by cycle 16. Each step is
+listed in the cycle in which a register holds its result. The solver, for
+example, compares ``B`` with the prefix sums in cycle 5, and its fit vectors
+are in their register in cycle 6.
 
-====== ==============================================================
+====== ==================================================================
 Cycle  Step
-====== ==============================================================
+====== ==================================================================
 1      Trigger in the pin register's output stage
-2-6    Budget pipeline, ``B`` ready at 6
-7      Fit vectors registered
-8      Winner registered, candidate locked
-9      First image read, first tail command
+2-5    Budget pipeline, ``B`` ready at 5
+6      Fit vectors registered
+7      Winner registered, its lock acts on the stager
+8      Candidate locked, first image read, tail walk started
+9      Image line at the macro output, winner's ``qmn_ac_open`` bit low at
+       the pins
 10     Read data registered
-11     Delimiter fix and alignment
+11     Delimiter fix and alignment, beat in the framer's output register
 12     Output register, first beat valid at the pins
-====== ==============================================================
+====== ==================================================================
 
 This leaves 4 cycles for stages that timing closure may need. The first 2 KB
 take 256 beats, from cycle 12 to 267. The first tail command reaches the pins
-by cycle 11, and the DMA contract puts its first beat at the pins by cycle 203,
+in cycle 15, and the DMA contract puts its first beat at the pins by cycle 207,
 which leaves about 60 cycles for the tail pipeline. Throughput is one beat per
 cycle while the PHY is ready, through the image, the tail and the EOF padding.
 
