@@ -141,9 +141,11 @@ step_done "route of the moved paths"
 # goes, so the nets into every TX DMA endpoint are open to it too. Registers
 # and the clock network are never open to repair.
 # Sign-off times each corner in a session of its own and reads setup on the
-# moved paths up to 13 ps below this flow, and hold up to 4 ps below it.
+# moved paths up to 13 ps below this flow, and hold up to 7 ps below it (on
+# the TX DMA data inputs of the release 1.3 base, +5.0 ps here and -1.8 ps in
+# sign-off).
 set setup_margin 15
-set hold_margin 5
+set hold_margin 8
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
 for {set round 1} {$round <= 3} {incr round} {
   set late [dma_paths max $setup_margin]
