@@ -147,7 +147,10 @@ step_done "route of the moved paths"
 set setup_margin 15
 set hold_margin 8
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
-for {set round 1} {$round <= 3} {incr round} {
+# A round's routing can move a path that met before, as the third round of
+# the release 1.3 ECO did to a TX DMA output (+16.9 ps to -8.1 ps), so the
+# rounds go on while anything misses, five at most.
+for {set round 1} {$round <= 5} {incr round} {
   set late [dma_paths max $setup_margin]
   set early [dma_paths min $hold_margin]
   if {$round > 1 && ![llength $late] && ![llength $early]} {
