@@ -14,21 +14,21 @@ bayamo_tbp,setup_slack_ns,0.027286
 bayamo_tbp,synth_cells,76707
 bayamo_tbp,timed_endpoints,68802
 bayamo_tbp,wire_length_um,825109
-bayamo_tbp_compact,bench_cycles,20709
+bayamo_tbp_compact,bench_cycles,14295
 bayamo_tbp_compact,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_compact,bench_trigger_to_psdu_cycles,12
-bayamo_tbp_compact,cell_area_um2,12952.7
+bayamo_tbp_compact,cell_area_um2,12969.5
 bayamo_tbp_compact,core_area_um2,30423.4
 bayamo_tbp_compact,die_area_um2,31979.9
 bayamo_tbp_compact,excepted_endpoints,0
 bayamo_tbp_compact,exceptions,2
-bayamo_tbp_compact,hold_slack_ns,0.009053
+bayamo_tbp_compact,hold_slack_ns,0.009267
 bayamo_tbp_compact,period_ns,0.909
-bayamo_tbp_compact,power_mw,141.518
-bayamo_tbp_compact,setup_slack_ns,0.018505
+bayamo_tbp_compact,power_mw,143.337
+bayamo_tbp_compact,setup_slack_ns,0.017035
 bayamo_tbp_compact,synth_cells,76707
 bayamo_tbp_compact,timed_endpoints,68802
-bayamo_tbp_compact,wire_length_um,746532
+bayamo_tbp_compact,wire_length_um,766226
 bayamo_tbp_eco,bench_cycles,20709
 bayamo_tbp_eco,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_eco,bench_trigger_to_psdu_cycles,12
