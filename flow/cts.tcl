@@ -12,6 +12,45 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer between each port and its logic, and placement left
 # over 300 ports without one.
 buffer_ports -inputs -outputs
+
+# A level may keep the buffer of each input at its pin. An input's hand-off
+# model lumps the pin's net into its capacitance, and on the 1.2 GHz level
+# the 65 um nets from link 2's QM descriptor pins to buffers beside the stager
+# made that model 7 ps pessimistic, over the top-level trial's allowance. The
+# pin's net is then kept from repair, which would otherwise buffer the long
+# wire again from the pin.
+if {[info exists ::env(INPUT_BUFFERS_AT_PINS)]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {hypot($x - $pin_x, $y - $pin_y) < 10.0 * $dbu} {
+      continue
+    }
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $net setDoNotTouch 1
+    incr moved
+  }
+  puts "input buffers: $moved moved to their pins"
+}
 detailed_placement
 
 # Inverters are kept out of the tree, so that every tree net has the clock's
