@@ -318,28 +318,58 @@ or path that either session lacks.
 
 The models lump the wire inside the block on each input into its pin
 capacitance, so an input with a long net inside is timed less exactly. Pins
-whose model capacitance is over 5 fF are allowed 6 ps instead. The ones that
-need it are ``qm2_desc_data`` and some ``scan_in`` pins. Link 2's descriptor
-pin registers lie up to 140 um from the west edge, next to link 2's stager,
-which decodes each descriptor in the cycle after these registers take it. The
-first flops behind the ``scan_in`` pins also lie inside the block. On those
-pins the model is pessimistic for setup by up to 5.1 ps and optimistic for
-hold by up to 4.7 ps, so a top should keep 5 ps of hold margin on them or time
-them flat. In the compact level some TX DMA data pins also have 5 to 7 fF, and
-agree within 1.8 ps.
+whose model capacitance is over 5 fF form the long-net class and are allowed
+6 ps instead. Each trial also lists every input of the level's SS model in
+that class, sampled or not, with the routed length of its net inside the
+block (``scripts/long_nets.py``, written to ``long_nets.txt`` in the trial's
+check folder), and fails if a PHY pin is among them. No PHY pin is in the
+class in any level. The pins that are, from the trials of release 1.3:
 
-=========================================== ============ ============ ============
-Figure (SS; FF)                             Base         ECO          Compact
-=========================================== ============ ============ ============
-Block pins connected, without access        211, 0       211, 0       211, 0
-Slacks compared at each corner              418          418          418
-Outputs, model minus flat (ps)              -0.5 to 0.0  -0.5 to 0.0  -0.5 to 0.1
-Inputs up to 5 fF, largest difference (ps)  within 2     within 2     within 2
-Inputs over 5 fF                            11 pins      11 pins      27; 30 pins
-Largest setup difference (ps)               -5.1; -4.7   -5.1; -4.7   -4.2; -4.3
-Largest hold difference (ps)                +4.7; +4.4   +4.7; +4.4   +3.9; +3.8
-Worst top hold slack, released (ps)         75.7; 11.8   88.1; 10.5   81.8; 13.7
-=========================================== ============ ============ ============
+============ ================================================ =============== ==========
+Level        Pins (bits)                                      Net inside      Model
+============ ================================================ =============== ==========
+Base, ECO    ``qm2_desc_data`` 0 to 5, 9 to 14, 16 to 20,     45 to 92 um     6.7 to
+             22 to 24, 26, 29, 32, 34 to 37, 41 to 44                         16.9 fF
+Base, ECO    ``qm1_desc_data`` 0, 1, 39                       45 to 47 um     6.6 to
+                                                                              8.8 fF
+Compact      ``qm1_desc_data`` 1 to 3, 5 to 13, 15, 17 to 20, 42 to 94 um     6.7 to
+             23 to 25, 27, 30, 35, 38 to 46                                   19.1 fF
+Compact      ``qm2_desc_data`` 0, 1, 4, 13, 14, 16, 17,       41 to 90 um     7.1 to
+             19 to 24, 26 to 34, 36 to 38, 40 to 42,                          16.3 fF
+             44 to 47, 52 to 55
+Compact      ``dma0_tdata`` 2, 12, 14, 17, 40, 41, 43, 44,    18 to 65 um     5.0 to
+             48, 63, ``dma1_tdata`` 6, 7, 12, 18, 19, 33,                     12.8 fF
+             34, 36, 40, 44, 55, 63, ``dma2_tdata`` 14, 21,
+             25, 45, 55, 59, ``dma0_tkeep[4]``,
+             ``dma1_tkeep[2]``
+1.2 GHz      none
+============ ================================================ =============== ==========
+
+The QM descriptor pins are long by design. Each link's stager decodes a
+descriptor in the cycle after its pin register, and the frozen RTL has no
+second register stage on the QM port, so the descriptor registers of the
+links farthest from the west edge stand beside their stagers and the pin's
+net runs there (a register at the west edge would leave the decode a path of
+150 to 200 um, which missed setup by 295 ps in the compact level). A second
+QM register stage is a later RTL change. In the compact level the TX DMA pin
+registers fill a strip 11.2 um wide at the east edge, and the buffers of
+those pins stand west of it with the registers' input muxes. The 1.2 GHz
+level puts the buffer of each input at its pin, so its class is empty. On the
+long-net pins the model is pessimistic for setup by up to 5.1 ps and
+optimistic for hold by up to 5.4 ps, so a top should keep 6 ps of hold margin
+on them or time them flat.
+
+=========================================== ============ ============ ============ ============
+Figure (SS; FF)                             Base         ECO          Compact      1.2 GHz
+=========================================== ============ ============ ============ ============
+Block pins connected, without access        211, 0       211, 0       211, 0       211, 0
+Slacks compared at each corner              418          418          418          418
+Inputs in the long-net class, all pins      34           34           98           0
+Sampled pins over 5 fF                      8            8            11; 12       0
+Largest setup difference (ps)               -4.7; -5.1   -4.7; -5.1   -4.9; -4.6   -0.6; -0.5
+Largest hold difference (ps)                +5.4; +4.9   +5.4; +4.9   +4.3; +4.1   +0.5; +0.2
+Worst top hold slack (ps)                   65.0; 0.9    71.3; 0.1    52.8; 25.5   96.6; 16.3
+=========================================== ============ ============ ============ ============
 
 Without derates and uncertainty the outputs still agree within 0.5 ps, and
 the inputs are 13 to 29 ps pessimistic at SS and 6 to 18 ps at FF, which is

@@ -632,11 +632,15 @@ push the leaf's slew to about 260 ps (estimate).
 The 426 pins fit between y = 40 and 77 um on M4 and M6 at about 0.087 um
 each. They lie just south of the pin registers (y = 80 to 105 um), so each pin
 net stays under about 65 um and needs about one buffer. The plan estimated
-about 430 changed cells against a limit of 1,600. The ECO run changed 877 of
-the 1,727 that 2% of the base's 86,368 cells allows: the 426 port buffers and
-the 258 other cells of the port paths moved with their pins, 120 hold buffers
-on those paths moved, 63 hold buffers were added and 10 cells resized (run
-record "ECO revision: TX DMA pins on the east edge"). The ECO has its own
+about 430 changed cells against a limit of 1,600. The limit is 2% of the
+standard cells of the routed base that the ECO starts from, rounded down, in
+the ECO's limits and in ``make eco-check`` alike. On the base of release 1.3
+the ECO changed 826 of the 1,735 that 2% of its 86,778 cells allows (run
+record "Release 1.3: port registers at the pins"). On the base of release
+1.0 it changed 877 of 1,727: the 426 port buffers and the 258 other cells of
+the port paths moved with their pins, 120 hold buffers on those paths moved,
+63 hold buffers were added and 10 cells resized (run record "ECO revision: TX
+DMA pins on the east edge"). The ECO has its own
 sign-off configuration, with the after-ECO budgets ahead of the base limits
 and a table of what is frozen. It must be proved equivalent to the frozen RTL,
 its clock network must match the base cell for cell, and a report counts the
@@ -854,3 +858,52 @@ and the fit check at +35.2 ps at SS, and no input port class came within
 RTL at 1.2 GHz"). The level's RTL is therefore the frozen RTL, and its
 latency and behaviour at the ports are the base's. The patches of steps 5
 and 6 were written and passed the testbench, and were withdrawn unused.
+
+Port registers at the pins
+--------------------------
+
+Every port is registered at its pin, and the PHY port must be. Release 1.3
+holds the layouts of the base, the compact level and the 1.2 GHz level to
+the rules below. The floorplan check measures each of them on the placed and
+on the routed layout, and first fails on its bad case
+(``tests/cases/floorplan_bad`` and its ``_compact`` and ``_fast`` forms).
+
+====================================== ================ ==========================
+Rule                                   Levels           Limit
+====================================== ================ ==========================
+PHY trigger and PSDU registers, skid   every level      whole cell within 20 um
+registers included                                      of the south edge
+First flop of each scan chain          every level      within 20 um of its
+                                                        ``scan_in`` pin
+TX DMA pin registers                   base, 1.2 GHz    within 25 um of the east
+                                                        edge, y = 75 to 125 um
+TX DMA pin registers                   compact          within 20 um of the east
+                                                        edge
+Link 2's QM ac and length registers    every level      within 50 um of the
+                                                        stager's entry length
+                                                        registers
+====================================== ================ ==========================
+
+The chains keep 1,009 or 1,010 flops and no flop is added, which the check
+holds by counting the flops of the routed layout against the floorplan's.
+The TX DMA pin registers stay where the base has them because the ECO moves
+only the pins, on a frozen tree. Link 2's QM descriptor registers stay beside
+the stager, because the stager decodes each descriptor in the cycle after
+them and the frozen RTL has no second QM register stage. At the west edge
+they would leave that decode a path of 150 to 200 um (-294.9 ps at placement
+in the compact level). The pins of those registers therefore carry long nets
+inside the block, and the integration notes name each pin in the hand-off
+models' long-net class with its net length.
+
+The base takes the 1.2 GHz level's PHY band (10.8 um under each slice), and
+the compact level bands of 3.24 um with a narrower DMA strip (section Compact
+level). Both close with the released flow. Its repair on the extracted wires
+now aims at 5 ps of setup as well as 6 ps of hold. The 1.2 GHz level also
+puts the buffer of each input at its pin after the clock tree, which empties
+its long-net class.
+
+The ECO revision is made again by its script on the new routed base, with
+its changed-cell bound taken from that base (section ECO revision). The
+script now repairs hold on the moved TX DMA paths to 8 ps, because sign-off
+read them 6.8 ps below the flow on the new base, and it runs up to five
+repair rounds while anything misses.
