@@ -29,22 +29,22 @@ bayamo_tbp_compact,setup_slack_ns,0.017035
 bayamo_tbp_compact,synth_cells,76707
 bayamo_tbp_compact,timed_endpoints,68802
 bayamo_tbp_compact,wire_length_um,766226
-bayamo_tbp_eco,bench_cycles,20709
+bayamo_tbp_eco,bench_cycles,14295
 bayamo_tbp_eco,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_eco,bench_trigger_to_psdu_cycles,12
-bayamo_tbp_eco,cell_area_um2,12935.2
-bayamo_tbp_eco,changed_cells,882
+bayamo_tbp_eco,cell_area_um2,12970.4
+bayamo_tbp_eco,changed_cells,845
 bayamo_tbp_eco,core_area_um2,34357.5
 bayamo_tbp_eco,die_area_um2,36011
 bayamo_tbp_eco,excepted_endpoints,0
 bayamo_tbp_eco,exceptions,2
-bayamo_tbp_eco,hold_slack_ns,0.007905
+bayamo_tbp_eco,hold_slack_ns,0.000767
 bayamo_tbp_eco,period_ns,0.909
-bayamo_tbp_eco,power_mw,142.008
-bayamo_tbp_eco,setup_slack_ns,0.013877
+bayamo_tbp_eco,power_mw,143.85
+bayamo_tbp_eco,setup_slack_ns,0.0219
 bayamo_tbp_eco,synth_cells,76707
 bayamo_tbp_eco,timed_endpoints,68802
-bayamo_tbp_eco,wire_length_um,786796
+bayamo_tbp_eco,wire_length_um,830628
 bayamo_tbp_fast,bench_cycles,20709
 bayamo_tbp_fast,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_fast,bench_trigger_to_psdu_cycles,12
