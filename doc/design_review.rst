@@ -344,3 +344,69 @@ recomputed.
      - The specification, section Speed grade, subsection Gap by path
        class, and the end figures of each class in the run record "Speed
        grade: the frozen RTL at 1.2 GHz". Passes.
+
+Port registers at the pins review
+---------------------------------
+
+The specification's section Port registers at the pins (release 1.3) was
+reviewed in the same way before the release's layouts, with the pin counts,
+the south band's area, the skew bars and the ECO's change count recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Link 2's stager decodes a QM descriptor in the cycle after its pin
+       register. With that register on the west edge the decode is a path of
+       150 to 200 um, which missed setup by 294.9 ps at placement in the
+       compact level.
+     - high
+     - No QM rule in this release. Link 2's descriptor registers stay beside
+       the stager, and their pins are named in the views' long-net class with
+       net length and reason. A second QM register stage is a later RTL change
+       with its own review.
+     - The floorplan check of every level holds the ac and length registers
+       of link 2 within 50 um of the stager's entry length registers (at most
+       48.7 um in the compact level), on the placed and the routed layout. The
+       integration notes list every pin over 5 fF. Passes.
+   * - 28
+     - The bench's QM paused 16 cycles after each trigger, so no run offered
+       the winner's AC a descriptor around the fit and the lock. A departure
+       there found after the layouts would take sign-off from every level.
+     - medium
+     - The bench was extended and run on the frozen RTL before the layouts.
+       The RTL's solver runs one cycle ahead of the old pipeline table, and no
+       MPDU is lost or sent twice in any cycle, so the specification now
+       states the RTL's outcome for each cycle in which a descriptor reaches
+       the stager, and the bench checks it exactly. The RTL is unchanged.
+     - ``+test=staging_race`` now ends with the trigger window (every offset
+       from -4 to the report for every AC, 1,264 of 1,264), and the workload's
+       QM offers through triggers. Both pass on the RTL and on every level's
+       netlists in sign-off, and a scratch RTL without the lock-cycle drop
+       fails. Passes.
+   * - 29
+     - A register within 20 um of the south edge can still stand tens of um
+       along the edge from its pin, so a PHY pin can stay in the long-net
+       class.
+     - low
+     - The top-level trial lists every input pin over 5 fF in the level's
+       model, with the routed length of its net, and fails on any PHY pin in
+       the list.
+     - ``make top-trial`` of each level with ``scripts/long_nets.py``, which
+       first fails on its bad case. No PHY pin is in the class in any level.
+       Passes.
+   * - 30
+     - The ECO's bound of 1,727 changed cells is 2% of the old base. A new
+       base of fewer cells would make it more than 2%.
+     - low
+     - The bound is 2% of the new base's own count, rounded down, in the ECO's
+       limits and in ``make eco-check``.
+     - The ECO's ``changed_cells`` goal (at most 1,735, 2% of 86,778) and
+       ``make eco-check``, which computes the bound from the base it reads.
+       Passes.
