@@ -159,13 +159,14 @@ Every port in scan shift        clk      40% of    40% of
                                          5 ns      5 ns
 =============================== ======== ========= ==========
 
-The base signs off at its budgets with setup slack +24.7 ps at SS, hold slack
-+9.0 ps at FF and the port registers within 26.8 ps of the mean. Its layout
+The base of release 1.3 signs off at its budgets with setup slack +27.3 ps at
+SS, hold slack +5.9 ps at FF and the port registers within 21.0 ps of the
+mean. Its layout
 was made for the PHY's 65% from the start, because the ECO can touch neither
 the PHY pins nor their registers, and it meets that budget too. The flow's
 routed timing with the PHY at 65% has +17.7 ps of setup slack at SS.
-The ECO revision signs off at its own budgets with setup slack +13.9 ps
-at SS, hold slack +7.9 ps at FF and the port registers within 25.9 ps of
+The ECO revision signs off at its own budgets with setup slack +21.9 ps
+at SS, hold slack +0.8 ps at FF and the port registers within 28.7 ps of
 the mean. Its worst paths at both corners are TX DMA inputs.
 
 Scan
@@ -173,7 +174,9 @@ Scan
 
 The block has 16 scan chains of 1,009 or 1,010 flops each on ``scan_in[15:0]``
 and ``scan_out[15:0]``, with ``scan_en`` as the shift enable. Shift is timed
-at 200 MHz. The lockup latches between clock branches are inside the block.
+at 200 MHz. Each chain's first flop lies within 20 um of its ``scan_in`` pin
+(at most 11.8 um in any level), and the chain on ``scan_in[9]`` ends with the
+``clk_reg`` flops behind its lockup latch. The lockup latches between clock branches are inside the block.
 ``scan_en`` must be held low in functional operation, and ``scan_out`` is
 then forced low. While ``scan_en`` is high every clock gate is open,
 ``clk_reg`` equals ``clk`` and the internal resets follow the reset pins
@@ -378,8 +381,8 @@ the block's own derate in their check arcs (section Hand-off views).
 Not covered: the top has no fillers, no power grid check beyond global
 connection and no DRC beyond the router's, one top SPEF serves both corners,
 and the pins without arcs (``scan_en``, ``scan_out``) are not sampled. The
-figures come from ``make top-trial`` on each revision's views of
-2026-12-25.
+figures come from ``make top-trial`` on each level's views of release 1.3
+(2026-12-25).
 
 Compact level
 -------------
@@ -457,9 +460,8 @@ What changed against the base:
 - The RTL, the function and the ports are the same. The netlist is the frozen
   RTL synthesized for 0.833 ns, so its cells, clock tree and placement are
   its own. Trigger to first PSDU beat is still 12 cycles.
-- Every PHY trigger and PSDU register sits within 20 um of the south edge
-  (at most 12.96 um), where the base keeps some PSDU registers up to 123 um
-  inside. The PHY pin nets are therefore short.
+- Every input's buffer stands at its pin, so no input of its models is in
+  the long-net class.
 - The clock tree arcs of its models are about 180 to 248 ps at SS and 114
   to 157 ps at FF for a sharp edge at the ``clk`` pin, against the base's
   172 to 236 ps and 112 to 155 ps, so a top that balances its tree to the
@@ -469,11 +471,10 @@ What changed against the base:
 
 ``make views-fast`` builds its views into ``build/views/fast``. Its 2,500
 slacks of 1,267 ports agreed with the block within 0.64 ps at SS and 0.52 ps
-at FF. In the top-level trial at 0.833 ns the largest difference was 5.9 ps
-of hold at SS on ``qm2_desc_data[35]``, a long-net pin (17.5 fF), within its
-6 ps allowance. A top should keep 6 ps of hold margin on such pins of this
-level, or time them flat. The level's timing and IR drop are in its run record
-(runs/2026-12-25-fast.rst).
+at FF in release 1.2. In the top-level trial of release 1.3 at 0.833 ns the
+model and the flat top agreed within 0.6 ps on every sampled pin. The
+level's timing and IR drop are in the run record of release 1.3
+(runs/2026-12-25-release-1.3.rst).
 
 Figures and their runs
 ----------------------
@@ -481,6 +482,12 @@ Figures and their runs
 ================================================== =====================================
 Figures                                            Run
 ================================================== =====================================
+Release 1.3 timing, port skew and IR drop of all   Run record "Release 1.3: port
+four layouts, scan chain heads, PHY registers      registers at the pins"
+Release 1.3 models, trial and long-net class       ``make views`` and ``make top-trial``
+                                                   for each layout on 2026-12-25, on
+                                                   the layouts of that record (the
+                                                   ECO's after its repair rounds)
 Base timing, port skew, the PHY at 65% on the      Run record "Closure of the base: hold
 base                                               repair by class, 2026-12-24" (commit
                                                    2db696a)

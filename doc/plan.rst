@@ -518,6 +518,10 @@ and the one tie cell, which the floorplan split into one for each load. The
 signed-off base before the hold work (commit 7571392) had 89,367 cells, 5,089
 of them hold buffers.
 
+The base of release 1.3, laid out with the PHY band and the new scan chain
+heads, holds 86,778 cells, 1,937 of them hold buffers (run record "Release
+1.3: port registers at the pins").
+
 ``make size-breakdown`` prints this table from the synthesized netlist and the
 routed DEF, with the hold buffers sorted by the loads they reach. It fails on
 any instance that no class takes, and when its total differs from the flow's

@@ -1,6 +1,78 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 registers the PHY port at its pins in every level and starts
+every scan chain next to its ``scan_in`` pin. The base, the compact level and
+the 1.2 GHz level were laid out again from the released netlists with those
+rules, and the ECO revision was made again by its script on the new base.
+The RTL, the outlines, the pins, the power grids and the port budgets are
+those of release 1.2 (run record "Release 1.3: port registers at the pins").
+Each configuration signed off with ``--record`` on its layout of this
+release: the base on commit afea1f9, the ECO revision on b4bf904, the compact
+level on c97b13e and the 1.2 GHz level on 8720bad, with the figures below.
+
+============================ ===================== ===================== ====================================================================
+Configuration                Setup, SS             Hold, FF              SHA-256 of the signed-off routed DEF
+============================ ===================== ===================== ====================================================================
+``bayamo_tbp``               +27.3 ps              +5.9 ps               ``56b902234c1579ab83860f1528a7c771cbcf978eba9daf006c6d03bdba8d030f``
+``bayamo_tbp_eco``           +21.9 ps              +0.8 ps               ``9e974b3280eb614b48a9e73d206a102cbfd2e64b7f598088be5e53801337bf71``
+``bayamo_tbp_compact``       +17.0 ps              +9.3 ps               ``ed69d9e90934442a170441f0782dfc5e204b5172119bacfd2da155e4d9a4d252``
+``bayamo_tbp_fast``          +9.9 ps               +8.9 ps               ``db64805ce3229e03ca3a8cd3a7b3d60e1f459d036a78c8381787c0a6f3d35d6a``
+============================ ===================== ===================== ====================================================================
+
+A clean checkout's ``make`` rebuilds each routed DEF byte for byte at the
+pinned thread counts, so ``sha256sum build/flow/final.def build/eco/final.def
+build/compact/final.def build/fast/final.def`` compares a rebuild with this
+table.
+
+What changed since release 1.2:
+
+- Every PHY trigger and PSDU register, skid registers included, sits within
+  20 um of the south edge in every level: at most 12.96 um in the base and
+  the 1.2 GHz level (a band 10.8 um high under each slice) and 5.40 um in the
+  compact level (3.24 um). In release 1.2 the base kept some up to 123 um
+  inside and the compact level up to 97 um.
+- Each scan chain starts at a ``clk`` flop within 20 um of its ``scan_in``
+  pin (at most 11.8 um), with no flop added and the chains still 1,009 or
+  1,010 flops. The one chain with ``clk_reg`` flops (on ``scan_in[9]``) now
+  takes them last, behind its lockup latch, which passes from ``clk`` to
+  ``clk_reg``.
+- The floorplan check measures these rules, the TX DMA pin registers' place
+  and link 2's QM descriptor registers beside the stager, on the placed and
+  the routed layout of each level.
+- The compact level holds its TX DMA pin registers in a strip 11.2 um wide
+  at the east edge, and its PHY bands are 3.24 um high. Both regions are sized
+  for their registers, because the placer keeps other cells out of them.
+- The ECO script repairs hold on the moved TX DMA paths to 8 ps (5 ps before)
+  and runs up to five repair rounds (three before). Its changed-cell bound is
+  2% of the new base's 86,778 cells (1,735), and it changed 826.
+- The 1.2 GHz level puts the buffer of each input at its pin, so none of its
+  inputs is in the models' long-net class. In the other levels link 2's (and
+  in the compact level link 1's) QM descriptor pins, and some of the compact
+  level's TX DMA data pins, stay in that class, named in the integration notes
+  with their net lengths.
+- The routed repair also aims at 5 ps of setup in every level.
+- The testbench's QM offers descriptors through every trigger, and
+  ``+test=staging_race`` ends with a window that offers each AC of the
+  triggered link a descriptor in every cycle around the trigger. The
+  specification now states, for each cycle in which a descriptor reaches the
+  stager, what the trigger does to it, and its pipeline table gives the RTL's
+  cycles (the fit in cycle 6, the winner in 7, the first tail command at the
+  pins in 15). No MPDU is lost or sent twice in any of those cycles, and the
+  RTL is unchanged.
+
+Weaknesses that stand:
+
+- The ECO revision's hold slack at FF is +0.8 ps, on the moved TX DMA data
+  inputs, where sign-off reads about 7 ps below the flow.
+- The long-net pins above. A top should keep 6 ps of hold margin on them or
+  time them flat.
+- Everything listed under release 1.2 below except the PHY PSDU registers
+  and the scan heads, which this release closes.
+
 Release 1.2
 -----------
 
@@ -31,7 +103,9 @@ the four whole sign-offs in 104 minutes on 2026-12-25 (sign-off version
 1.6d, 8 cores a run). The record check of each run passed, the main figures
 came out as recorded, and each routed DEF was identical to the one of its
 recorded run (run record "Release 1.2: sign-off of all four configurations
-from a clean checkout"). The later commits add records and documents, and
+from a clean checkout"). Those DEFs' SHA-256 sums begin 5eee8ddf (base),
+49a09eb8 (ECO), 873c08b7 (compact) and 9507c9cb (1.2 GHz). The record
+kept only these first digits. The later commits add records and documents, and
 two that change no result: 8fe283b makes ``scripts/pin_list.py`` read the DEF
 with the floorplan check's reader (the pin list came out the same), and
 8cd919d with 27b358d lets the corners script take the first library release

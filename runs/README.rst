@@ -19,6 +19,13 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-25 1.2 GHz, first  detailed      +1.2     0      +8.3 (FF)  0        not run   88,452
 2026-12-25 1.2 GHz, pins   sign-off      +15.8    0      +9.9 (FF)  0        0         88,419
 2026-12-25 compact probe   global route  -105.5   -243.4 +4.5 (FF)  0        not run   86,424
+2026-12-25 1.3 base        sign-off      +27.3    0      +5.9 (FF)  0        0         86,778
+2026-12-25 1.3 ECO, first  sign-off      +19.7    0      -1.8 (FF)  0        0         86,814
+2026-12-25 1.3 ECO         sign-off      +21.9    0      +0.8 (FF)  0        0         86,837
+2026-12-25 1.3 compact, r1 global route  -81.2    -210.8 +5.5 (FF)  0        not run   86,182
+2026-12-25 1.3 compact     sign-off      +17.0    0      +9.3 (FF)  0        0         87,213
+2026-12-25 1.3 1.2 GHz, r1 detailed      +6.5     0      +8.8 (FF)  0        not run   87,853
+2026-12-25 1.3 1.2 GHz     sign-off      +9.9     0      +8.9 (FF)  0        0         87,353
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -31,6 +38,10 @@ cell counts are standard cells after routing, macros and taps aside. The
 row "compact probe" is the compact level with its PSDU registers in a south
 band, stopped on its repaired global routes, whose figures are the flow's
 estimates there (run record of the 1.2 GHz level, section on that probe).
+The rows marked 1.3 are release 1.3's layouts (2026-12-25-release-1.3.rst).
+Its compact round r1 held the PHY registers in the base's 10.8 um band and
+was stopped on its repaired global routes. The 1.2 GHz round r1 met timing
+but failed its top-level trial, and "ECO, first" failed sign-off on hold.
 
 The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
@@ -41,7 +52,8 @@ frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
 (2026-12-25-fast.rst, layout of commit fe44181), and the release runs of all three
 from a clean checkout of commit b53ddd4 (2026-12-25-release-1.1.rst), and
 of all four from a clean checkout of commit 8f69b29
-(2026-12-25-release-1.2.rst), which repeated those figures. runs/signoff.csv holds the main
+(2026-12-25-release-1.2.rst), which repeated those figures, and release 1.3
+with the port register rules (2026-12-25-release-1.3.rst). runs/signoff.csv holds the main
 figures of the last whole sign-off of each configuration, written by
 ``signoff run --record``, and the sign-off's record check compares later runs
 with it. The WNS of the ECO and compact rows is against the after-ECO

@@ -45,18 +45,18 @@ bayamo_tbp_eco,setup_slack_ns,0.0219
 bayamo_tbp_eco,synth_cells,76707
 bayamo_tbp_eco,timed_endpoints,68802
 bayamo_tbp_eco,wire_length_um,830628
-bayamo_tbp_fast,bench_cycles,20709
+bayamo_tbp_fast,bench_cycles,14295
 bayamo_tbp_fast,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_fast,bench_trigger_to_psdu_cycles,12
-bayamo_tbp_fast,cell_area_um2,13105.8
+bayamo_tbp_fast,cell_area_um2,13028.4
 bayamo_tbp_fast,core_area_um2,34357.5
 bayamo_tbp_fast,die_area_um2,36011
 bayamo_tbp_fast,excepted_endpoints,0
 bayamo_tbp_fast,exceptions,2
-bayamo_tbp_fast,hold_slack_ns,0.009904
+bayamo_tbp_fast,hold_slack_ns,0.008891
 bayamo_tbp_fast,period_ns,0.833
-bayamo_tbp_fast,power_mw,150.08
-bayamo_tbp_fast,setup_slack_ns,0.015788
+bayamo_tbp_fast,power_mw,152.011
+bayamo_tbp_fast,setup_slack_ns,0.009899
 bayamo_tbp_fast,synth_cells,77676
 bayamo_tbp_fast,timed_endpoints,68802
-bayamo_tbp_fast,wire_length_um,807635
+bayamo_tbp_fast,wire_length_um,804373
