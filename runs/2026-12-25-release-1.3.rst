@@ -27,8 +27,9 @@ committed scripts.
 .. image:: layout.png
    :width: 400
 
-The picture is the new base, with M7 shown. Each link's PHY registers sit in
-the dark band along the south edge under its slice.
+The picture is the new base, with M7 shown. The three grey boxes along the
+south edge are the links' PHY bands, and the one at the east edge holds the
+TX DMA pin registers.
 
 Rules and their figures
 -----------------------
@@ -45,7 +46,7 @@ Scan chain heads, farthest from     9.55 um      10.87 um     11.82 um
   its pin (20 um allowed)
 Chains                              16 of 1,009  16 of 1,009  16 of 1,009
                                     to 1,010     to 1,010     to 1,010
-Flops, routed against floorplan     16,157 =     16,157 =     16,157 =
+Flops, routed and at floorplan      16,157 both  16,157 both  16,157 both
 TX DMA pin registers from the east  23.54 um,    11.23 um     23.54 um,
   edge                              y 75 to 125               y 75 to 125
 Link 2 QM ac and length registers   9.74 um      48.74 um     18.02 um
@@ -63,8 +64,10 @@ Stitching now gives the chains' bands to the ``scan_in`` pins by height and
 starts each chain at the ``clk`` flop nearest to its pin. That flop is taken
 from whichever band held it and exchanged for the band's flop nearest to it,
 so every chain keeps 1,009 or 1,010 flops. The one band with ``clk_reg``
-flops takes them last, behind its lockup latch, because no ``clk_reg`` flop
-lies within 20 um of the two pins at the north-west corner. The reorder
+flops takes them last, behind its lockup latch. With the ``clk_reg`` flops
+first, a trial placement put that chain's nearest ``clk_reg`` flop 25.2 um
+from its pin, and none lay within 20 um of the two pins at the north-west
+corner. The reorder
 after the clock tree keeps each chain's first flop and its ``clk_reg`` tail.
 The shift simulation passes through all 16 chains of every level.
 
