@@ -10,9 +10,29 @@ the 1.2 GHz level were laid out again from the released netlists with those
 rules, and the ECO revision was made again by its script on the new base.
 The RTL, the outlines, the pins, the power grids and the port budgets are
 those of release 1.2 (run record "Release 1.3: port registers at the pins").
-Each configuration signed off with ``--record`` on its layout of this
-release: the base on commit afea1f9, the ECO revision on b4bf904, the compact
-level on c97b13e and the 1.2 GHz level on 8720bad, with the figures below.
+Release 1.3 is commit 8a85182 of the main branch. All four configurations
+passed ``signoff run --release`` on it, in a clean checkout that ran ``make
+signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` under ``env -i`` with an
+empty ``HOME`` in 117 minutes on 2026-12-25 (sign-off version 1.6d, 8 cores
+a run, beside a CI run for its first half hour):
+
+==================================== ========== ============ =========
+Configuration                        Run on     Verdict      Checks
+==================================== ========== ============ =========
+``signoff/bayamo_tbp.toml``          8a85182    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_eco.toml``      8a85182    SIGNOFF PASS 30 passed
+``signoff/bayamo_tbp_compact.toml``  8a85182    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_fast.toml``     8a85182    SIGNOFF PASS 29 passed
+==================================== ========== ============ =========
+
+The record check of each run passed, and each routed DEF that the checkout
+rebuilt had the SHA-256 of its recorded sign-off below. Those sign-offs ran
+with ``--record`` on the same layouts: the base on commit afea1f9, the ECO
+revision on b4bf904, the compact level on c97b13e and the 1.2 GHz level on
+8720bad. ``make views`` and ``make top-trial`` of every level then passed in
+that checkout (model checks within 0.66 ps, trial differences up to 5.4 ps on
+long-net pins, 0.6 ps in the 1.2 GHz level). The later commits change only
+records and documents.
 
 ============================ ===================== ===================== ====================================================================
 Configuration                Setup, SS             Hold, FF              SHA-256 of the signed-off routed DEF

@@ -288,6 +288,27 @@ hold at SS, functional        +18.4     +18.4     +26.7     +25.0
 hold at FF, shift             +5.9      +0.8      +9.3      +8.9
 ============================= ========= ========= ========= =========
 
+Release run
+-----------
+
+A clean clone of commit 8a85182 ran ``make signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release`` under ``env -i`` with an empty ``HOME``. It rebuilt
+the four layouts and the ECO, passed the own checks of each and gave, in
+7,014 s::
+
+    SIGNOFF PASS bayamo_tbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bayamo_tbp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bayamo_tbp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bayamo_tbp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff exit 0 after 7014 s
+
+Each record check passed, and the four routed DEFs were byte for byte those
+of the recorded sign-offs (SHA-256 in the release notes). The same checkout's
+``make views`` and ``make top-trial`` passed on all four levels. For the
+first half hour a CI run from another clean clone (``.ci/run`` with an empty
+``HOME``) shared the machine. It passed in 1,839 s and rebuilt the base,
+compact and 1.2 GHz DEFs with the same sums.
+
 Not done
 --------
 
