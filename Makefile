@@ -80,15 +80,16 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/agreement.mk
 
 # The compact level: the same netlist and flow in a smaller outline of its
 # own, with the TX DMA on the east edge and the after-ECO budgets. Each
 # compact-X target runs target X of the flow in the level's folder.
 COMPACT_DIR := build/compact
-COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets
+COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets agreement agreement-flow
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) LEVEL_FLOW=flow/bayamo_tbp_compact \
   PNR_SDC=constraints/func_compact.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_compact.toml \
-  EARLY_OUT=build/signoff-early-compact FLOORPLAN_LEVEL=compact
+  EARLY_OUT=build/signoff-early-compact FLOORPLAN_LEVEL=compact AGREEMENT_SIGNOFF=build/signoff-compact
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS)) compact-scan-sim compact-equivalence
 $(addprefix compact-,$(COMPACT_TARGETS)):
 	$(COMPACT_MAKE) $(@:compact-%=%)
@@ -107,6 +108,12 @@ eco-targets: $(ECO_DIR)/final.odb
 	ln -sf final.v $(ECO_DIR)/eco.v
 	python3 scripts/check_targets.py $(ECO_DIR) --stage eco
 
+# The flow's timing of the ECO revision beside sign-off's
+.PHONY: eco-agreement eco-agreement-flow
+eco-agreement eco-agreement-flow:
+	$(MAKE) --no-print-directory $(@:eco-%=%) AGREEMENT_DB=$(ECO_DIR)/final.odb AGREEMENT_SDC=$(ECO_SDC) \
+	  AGREEMENT_DIR=$(ECO_DIR)/agreement AGREEMENT_SIGNOFF=build/signoff-eco
+
 eco-scan-sim: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan-sim-eco
 include tools/trial.mk
@@ -121,11 +128,12 @@ compact-top-trial: views-compact
 # budgets and with the libraries that sign-off reads. Each fast-X target runs
 # target X of the flow in the level's folder.
 FAST_DIR := build/fast
-FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets
+FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets \
+  agreement agreement-flow
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/bayamo_tbp_fast \
   SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc \
   PNR_SDC=constraints/func_fast.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_fast.toml \
-  EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 \
+  EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 AGREEMENT_SIGNOFF=build/signoff-fast \
   LEVEL_ENV="FLOW_ECO_BUDGETS= FIRST_RELEASE_ONLY=1 INPUT_BUFFERS_AT_PINS=1"
 .PHONY: $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-top-trial
 
