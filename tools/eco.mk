@@ -5,7 +5,7 @@
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_DIR ?= build/eco
 ECO_SDC := constraints/func_eco.sdc
-ECO_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_dump.tcl
+ECO_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/rcx.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_dump.tcl
 
 # Scan enable stays free, as in routing, so that hold repair sees the shift
 # paths too. The thread count is fixed as for the base.
@@ -25,14 +25,14 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.inputs
 	rm -f $@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco_report.txt
 	$(ECO_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@cat $(ECO_DIR)/eco_summary.txt
-	python3 scripts/check_eco.py $(ECO_DIR)
+	python3 scripts/check_eco.py $(ECO_DIR) --limits signoff/bayamo_tbp_eco.limits.toml
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
 
 # The check must first catch every fault planted in the bad case.
 eco-check: $(ECO_DIR)/final.odb
 	python3 scripts/check_eco.py --self-test tests/cases/eco_bad
-	python3 scripts/check_eco.py $(ECO_DIR)
+	python3 scripts/check_eco.py $(ECO_DIR) --limits signoff/bayamo_tbp_eco.limits.toml
 
 # The same merge and picture as the base, with M4 and M6 shown for the new
 # pins on the east edge

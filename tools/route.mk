@@ -1,7 +1,7 @@
 # Clock tree, routing and GDS with laypnr, included by the top Makefile
 
 CTS_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/cts.tcl flow/hold_classes.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
-ROUTE_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/route.tcl flow/hold_classes.tcl
+ROUTE_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/rcx.tcl flow/route.tcl flow/hold_classes.tcl flow/eco_steps.tcl
 
 # Scan enable stays free in these stages, so that hold repair sees the shift
 # paths too.
