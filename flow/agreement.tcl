@@ -7,24 +7,24 @@ read_db $::env(AGREEMENT_DB)
 set ::clock_tree_built 1
 read_design_constraints
 set_propagated_clock [all_clocks]
-foreach clock {clk clk_reg} {
-  dict set read_choice $clock [lindex [at_mean_arrival $clock] 3]
-}
-set_flow_parasitics
 if {[info exists ::env(AGREEMENT_SPEF_DIR)]} {
   # sign-off's own parasitics, to tell their share of a difference
+  set_flow_parasitics
   read_spef -corner slow $::env(AGREEMENT_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(AGREEMENT_SPEF_DIR)/FF.spef
+  read_design_constraints
 } else {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_routed
+}
+foreach clock {clk clk_reg} {
+  dict set read_choice $clock [lindex [at_mean_arrival $clock] 3]
 }
 
 set out [open $::env(AGREEMENT_OUT) w]
 
-# The port delays count from the reference pin chosen when the SDC was
-# read. Its arrival on the extracted wires is set beside the mean and
-# beside the pin nearest the mean now.
+# The port delays count from the reference pin chosen when the SDC was last
+# read. Its arrival is set beside the mean and beside the pin nearest the
+# mean now.
 foreach clock {clk clk_reg} {
   set chosen [list [dict get $read_choice $clock] [lindex [at_mean_arrival $clock] 3]]
   dict for {corner pins} [::clock_arrival::sinks $clock] {

@@ -1,7 +1,8 @@
 # Design and libraries at the slow and fast corners, for the stages from the clock tree on
 
-source [file dirname [info script]]/views.tcl
-source [file dirname [info script]]/libraries.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/views.tcl
+source $flow_dir/libraries.tcl
 
 # timing views
 # The macros have a typical view only, which serves both corners.
@@ -9,16 +10,7 @@ define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
   foreach vt $vt_flavours {
     foreach group {AO INVBUF OA SIMPLE} {
-      # The released levels read every release of a library. A level that
-      # sets FIRST_RELEASE_ONLY reads the first, which is what sign-off reads.
-      if {[info exists ::env(FIRST_RELEASE_ONLY)]} {
-        set releases [first_release $lib_dir $group $vt $process]
-      } else {
-        set releases [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]
-      }
-      foreach lib $releases {
-        read_liberty -corner $corner $lib
-      }
+      read_liberty -corner $corner [first_release $lib_dir $group $vt $process]
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
   }
@@ -28,6 +20,23 @@ foreach {corner process} {slow SS fast FF} {
 suppress_message STA 1212
 
 set_flow_dont_use
+
+# Parasitics of the routed wires. Sign-off extracts them with OpenROAD's
+# extractor, from which the router's own extraction read up to 24 ps apart,
+# so the routed DEF goes through the same extractor and the SPEF serves both
+# corners. The SDC is read again after it, so that the port delays count from
+# the register nearest the mean arrival on these wires.
+proc extract_routed {} {
+  set_flow_parasitics
+  set def $::results/extraction.def
+  set spef $::results/extraction.spef
+  write_def $def
+  exec env PLATFORM_DIR=$::platform EXTRACTION_DEF=$def EXTRACTION_SPEF=$spef \
+    openroad -no_splash -exit $::flow_dir/rcx.tcl >& $::results/extraction.log
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_design_constraints
+}
 
 # Clock figures of the registers: insertion delay, spread and the port
 # registers' distance from the mean, at each corner

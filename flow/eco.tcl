@@ -23,8 +23,7 @@ foreach interface {phy dma} {
 # base lists and timing
 set base_clock_cells [write_clock_network $results/base_clock.txt]
 write_cell_list $results/base_cells.txt $base_clock_cells
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set_flow_parasitics
+extract_routed
 write_stage_summary eco_base [port_group_lines]
 step_done "base lists and timing"
 
@@ -140,12 +139,12 @@ step_done "route of the moved paths"
 # the endpoints that miss. Setup repair mends the hold that it costs as it
 # goes, so the nets into every TX DMA endpoint are open to it too. Registers
 # and the clock network are never open to repair.
-# Sign-off times each corner in a session of its own and reads setup on the
-# moved paths up to 13 ps below this flow, and hold up to 7 ps below it (on
-# the TX DMA data inputs of the release 1.3 base, +5.0 ps here and -1.8 ps in
-# sign-off).
-set setup_margin 15
-set hold_margin 8
+# The rounds keep the routed stage's margins, since the flow extracts and
+# sets its port delays as sign-off does. Release 1.3 timed them on the
+# router's own extraction, which sign-off read up to 7 ps lower at FF, and
+# repaired to 8 ps of hold and 15 ps of setup instead.
+set setup_margin 5
+set hold_margin 6
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
 # A round's routing can move a path that met before, as the third round of
 # the release 1.3 ECO did to a TX DMA output (+16.9 ps to -8.1 ps), so the

@@ -419,15 +419,18 @@ proc release_all {} {
 # the result is extracted.
 set fill_round 0
 
-proc fill_and_route {} {
+proc fill_and_route {{prefix {}}} {
   incr ::fill_round
+  if {$prefix eq ""} {
+    set prefix ECO_FILLER_${::fill_round}_
+  }
   set fillers {}
   foreach vt {R L SL} {
     foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
       lappend fillers ${name}_ASAP7_75t_$vt
     }
   }
-  filler_placement -prefix ECO_FILLER_${::fill_round}_ $fillers
+  filler_placement -prefix $prefix $fillers
   global_connect
 
   detailed_route -output_drc $::results/eco_route_drc.rpt -verbose 1
@@ -436,8 +439,7 @@ proc fill_and_route {} {
   set ::drc_count [regexp -all {violation type} [read $report]]
   close $report
 
-  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
-  set_flow_parasitics
+  extract_routed
 }
 
 proc fill_count {} {

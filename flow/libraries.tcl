@@ -1,6 +1,6 @@
 # Timing libraries of one corner, as the block's models and sign-off read
-# them. The kit ships a later second release of the FF SIMPLE RVT library, so
-# only the first release of each standard cell library is read.
+# them. The kit names its FF SIMPLE RVT library twice, the first name being a
+# link to the second, so each library is read once, by its first name.
 
 proc first_release {lib_dir group vt process} {
   return [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib.gz]] 0]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/hold_classes.tcl
+source [file dirname [info script]]/eco_steps.tcl
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -21,6 +22,8 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 # in hand.
 set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -global_routing
+# port delays against the mean arrival on these estimates
+read_design_constraints
 write_stage_summary global_route
 report_checks -path_delay max -group_path_count 60 -format end -scenes slow > $results/global_route_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full -digits 1 -scenes slow >> $results/global_route_timing.rpt
@@ -66,14 +69,30 @@ global_connect
 
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
-# What misses on the extracted wires is mended on them, and the changed nets
-# are routed again. Setup keeps the 5 ps that repair on the global routes
-# aimed at, because the 1.2 GHz level's fit check left those routes at up to
-# -31 ps, with an x1 cell driving a long wire and 36 ps of skew against it.
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+# What misses on the extracted wires is mended on them, and the changed cells
+# are placed and their nets routed again, three rounds at most. Setup keeps
+# the 5 ps that repair on the global routes aimed at, because the 1.2 GHz
+# level's fit check left those routes at up to -31 ps, with an x1 cell
+# driving a long wire and 36 ps of skew against it.
+extract_routed
 report_hold_classes $results/route_hold_classes.rpt 6
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 6 -extract_args $extraction
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::worst_slack -max -scene slow]
+  set hold [sta::worst_slack -min -scene fast]
+  puts [format "routed repair round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 5 && $hold >= 6} {
+    break
+  }
+  set round_state [instance_states]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 6
+  set changed [changed_instances $round_state]
+  place_moved_cells $changed {}
+  destroy_changed_wires $changed {}
+  global_route -end_incremental
+  fill_and_route ROUTED_FILLER_${round}_
+}
 detailed_route -check_only -output_drc $results/route_drc_check.rpt
 set report [open $results/route_drc_check.rpt]
 set drc_count [regexp -all {violation type} [read $report]]
@@ -84,7 +103,7 @@ write_def $results/route.def
 write_verilog $results/route.v
 
 # timing on extracted wires, after the database is written
-extract_parasitics -for_timing {*}$extraction
+extract_routed
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
   -scenes slow > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
