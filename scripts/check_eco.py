@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+import tomllib
 
 from check_verdict import verdict
 
@@ -178,7 +179,16 @@ def report_lines(base, eco, changes, limit, counted, base_clock, base_sinks):
     return lines, table
 
 
-def run(folder, report_path):
+def limits_bound(path):
+    """The changed-cell bound of the ECO's limits file."""
+    with open(path, "rb") as handle:
+        goals = [goal for goal in tomllib.load(handle).get("goal", []) if goal.get("figure") == "changed_cells"]
+    if len(goals) != 1 or not isinstance(goals[0].get("max"), int):
+        raise Unreadable(f"{path}: no single changed_cells goal with an integer max")
+    return goals[0]["max"]
+
+
+def run(folder, report_path, limits_path):
     errors = []
     base = read_cells(os.path.join(folder, "base_cells.txt"))
     eco = read_cells(os.path.join(folder, "eco_cells.txt"))
@@ -191,6 +201,9 @@ def run(folder, report_path):
     base_standard = sum(1 for kind, *_ in base.values() if kind in STANDARD_KINDS)
     limit = int(CHANGE_LIMIT_SHARE * base_standard)
     counted = sum(1 for change in changes if change[1] in STANDARD_KINDS)
+    bound = limits_bound(limits_path)
+    if bound != limit:
+        errors.append(f"limits: the ECO limits allow {bound} changed cells, this check {limit}")
     if counted > limit:
         errors.append(f"changes: {counted} standard cells changed, over the limit of {limit} "
                       f"({CHANGE_LIMIT_SHARE:.0%} of {base_standard})")
@@ -217,11 +230,16 @@ def main():
     parser.add_argument("folder", help="folder with base_cells.txt, eco_cells.txt, base_clock.txt and eco_clock.txt")
     parser.add_argument("--self-test", action="store_true",
                         help="the folder is a bad case: pass only if every finding in its expected.txt is reported")
+    parser.add_argument("--limits", help="the ECO's limits file, whose changed-cell goal must equal this check's bound "
+                        "(a bad case holds its own limits.toml)")
     args = parser.parse_args()
 
     report_path = None if args.self_test else os.path.join(args.folder, "eco_report.txt")
+    limits_path = os.path.join(args.folder, "limits.toml") if args.self_test else args.limits
     try:
-        errors, figures = run(args.folder, report_path)
+        if not limits_path:
+            raise Unreadable("no limits file given")
+        errors, figures = run(args.folder, report_path, limits_path)
     except Exception as error:
         errors, figures = [f"check could not run: {error}"], {}
 
