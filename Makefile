@@ -134,7 +134,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/ba
   SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc \
   PNR_SDC=constraints/func_fast.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_fast.toml \
   EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 AGREEMENT_SIGNOFF=build/signoff-fast \
-  LEVEL_ENV="FLOW_ECO_BUDGETS= FIRST_RELEASE_ONLY=1 INPUT_BUFFERS_AT_PINS=1"
+  LEVEL_ENV="FLOW_ECO_BUDGETS="
 .PHONY: $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-top-trial
 
 $(addprefix fast-,$(FAST_TARGETS)):

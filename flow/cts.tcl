@@ -13,44 +13,42 @@ set block [ord::get_db_block]
 # over 300 ports without one.
 buffer_ports -inputs -outputs
 
-# A level may keep the buffer of each input at its pin. An input's hand-off
-# model lumps the pin's net into its capacitance, and on the 1.2 GHz level
-# the 65 um nets from link 2's QM descriptor pins to buffers beside the stager
-# made that model 7 ps pessimistic, over the top-level trial's allowance. The
-# pin's net is then kept from repair, which would otherwise buffer the long
-# wire again from the pin.
-if {[info exists ::env(INPUT_BUFFERS_AT_PINS)]} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set pin [$bterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    lassign [$buffer getLocation] x y
-    if {hypot($x - $pin_x, $y - $pin_y) < 10.0 * $dbu} {
-      continue
-    }
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $net setDoNotTouch 1
-    incr moved
+# The buffer of each input is kept at its pin. An input's hand-off model
+# lumps the pin's net into its capacitance, and on the 1.2 GHz level the 65 um
+# nets from link 2's QM descriptor pins to buffers beside the stager made that
+# model 7 ps pessimistic, over the top-level trial's allowance. The pin's net
+# is then kept from repair, which would otherwise buffer the long wire again
+# from the pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
   }
-  puts "input buffers: $moved moved to their pins"
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {hypot($x - $pin_x, $y - $pin_y) < 10.0 * $dbu} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $net setDoNotTouch 1
+  incr moved
 }
+puts "input buffers: $moved moved to their pins"
 detailed_placement
 
 # Inverters are kept out of the tree, so that every tree net has the clock's
@@ -80,6 +78,7 @@ foreach inst [$block getInsts] {
     $input connect $upper_net
     set_dont_touch [get_cells [$leaf_buffer getName]]
     lappend macro_pins [$inst getName]/clk
+    dict set macro_drivers [$inst getName]/clk [[$upper_net getFirstOutput] getInst]
   }
 }
 
@@ -90,10 +89,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_stage_summary tree
-set mean [mean_clock_arrival clk slow]
+proc macro_clock_offsets {pins} {
+  set mean [mean_clock_arrival clk slow]
+  set offsets {}
+  foreach pin $pins {
+    set offset [expr {[get_property [get_pins $pin] arrival_max_rise] / 1.05 - $mean}]
+    puts [format "macro clock %s: %.1f ps from the registers' mean at slow" $pin $offset]
+    dict set offsets $pin $offset
+  }
+  return $offsets
+}
+set offsets [macro_clock_offsets $macro_pins]
+
+# A net that takes several macro leaf buffers can have a weak driver. In the
+# compact level one BUFx3 took four of them at 81 ps of slew, and ten macros
+# were clocked up to 29 ps after the registers, so hold repair had to delay
+# 86 macro inputs. Such a driver is replaced by a strong buffer.
+set late_drivers {}
 foreach pin $macro_pins {
-  puts [format "macro clock %s: %.1f ps from the registers' mean at slow" $pin \
-    [expr {[get_property [get_pins $pin] arrival_max_rise] / 1.05 - $mean}]]
+  if {[dict get $offsets $pin] > 0.0} {
+    set driver [dict get $macro_drivers $pin]
+    dict set late_drivers [$driver getName] $driver
+  }
+}
+dict for {name driver} $late_drivers {
+  puts "macro clock: $name [[$driver getMaster] getName] replaced by BUFx16f_ASAP7_75t_SL"
+  replace_cell [get_cells $name] BUFx16f_ASAP7_75t_SL
+}
+if {[dict size $late_drivers]} {
+  estimate_parasitics -placement
+  macro_clock_offsets $macro_pins
 }
 
 source [file dirname [info script]]/scan_reorder.tcl
