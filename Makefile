@@ -48,7 +48,7 @@ test:
 ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
-  xcheck xcheck-bad compact-top-trial fast-top-trial test
+  xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof test
 
 # The base and the 1.2 GHz level are synthesized side by side, and each
 # layout starts once its netlist is there. The three layouts keep 8 threads
@@ -81,6 +81,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/agreement.mk
+include tools/formal.mk
 
 # The compact level: the same netlist and flow in a smaller outline of its
 # own, with the TX DMA on the east edge and the after-ECO budgets. Each

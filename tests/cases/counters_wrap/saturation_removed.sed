@@ -1,0 +1,2 @@
+# A counter at its top value takes the next event and wraps to zero.
+s/events\[link\]\[index\] & ~(&counters\[link\]\[index\])/events[link][index]/
