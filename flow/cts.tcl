@@ -16,9 +16,10 @@ buffer_ports -inputs -outputs
 # The buffer of each input is kept at its pin. An input's hand-off model
 # lumps the pin's net into its capacitance, and on the 1.2 GHz level the 65 um
 # nets from link 2's QM descriptor pins to buffers beside the stager made that
-# model 7 ps pessimistic, over the top-level trial's allowance. The pin's net
-# is then kept from repair, which would otherwise buffer the long wire again
-# from the pin.
+# model 7 ps pessimistic, over the top-level trial's allowance. Every pin's
+# net is then kept from repair, which would otherwise buffer it again from the
+# pin. Hold repair on the global routes did that on two base pins whose
+# buffer already stood within 10 um, and put 27 um of wire on them.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
@@ -35,6 +36,7 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     continue
   }
+  $net setDoNotTouch 1
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -45,7 +47,6 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
-  $net setDoNotTouch 1
   incr moved
 }
 puts "input buffers: $moved moved to their pins"
