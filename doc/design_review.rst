@@ -410,3 +410,65 @@ the south band's area, the skew bars and the ECO's change count recomputed.
      - The ECO's ``changed_cells`` goal (at most 1,735, 2% of 86,778) and
        ``make eco-check``, which computes the bound from the base it reads.
        Passes.
+
+Flow and sign-off agreement review
+----------------------------------
+
+The specification's section Flow and sign-off agreement (release 1.4) was
+reviewed in the same way before the release's layouts, with the release 1.3
+records and flow scripts read for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The stated cause of the gap between the flow and sign-off is wrong.
+       The kit's first release of the FF SIMPLE RVT library is a link to the
+       second, so both sides read the same bytes. Dropping the ECO's 8 ps
+       hold margin on that belief would remake ``dma1_tdata[15]`` to about
+       6 ps in the flow and about -1 ps in sign-off.
+     - high
+     - No cause is assumed. The gap is measured endpoint by endpoint by
+       class, ranked by either side's slack, and its cause read on the worst
+       paths. The ECO's margins stay until its moved endpoints agree. The
+       library claim is corrected.
+     - ``make agreement`` on every level's release 1.3 database before and
+       after the flow fixes (run record "Release 1.4: flow and sign-off
+       agreement"). The causes were the router's own extraction and the
+       reference pins chosen before any parasitics. After the fixes the ECO's
+       moved endpoints read at most 1.2 ps (setup) and 0.0 ps (hold) above
+       sign-off, the margins went, and the new ECO signed off.
+   * - 32
+     - The base's flow times the PHY ports at 65% on purpose, so every PHY
+       endpoint differs from sign-off's 55% by 90.9 ps, and fixing that would
+       remove the ECO's pre-closure.
+     - high
+     - The pre-closure stays as an intended difference, and the base's port
+       classes are compared under sign-off's SDC.
+     - ``make agreement`` reads sign-off's SDC of each mode as it stands
+       (``FLOW_ECO_BUDGETS`` empty). Passes.
+   * - 33
+     - Shift mode compared on the same endpoints would drop the gated
+       registers, which the flow does not time with the ICGs' test enable
+       held at 1.
+     - medium
+     - Shift hold is compared on the scan inputs, and an endpoint timed by
+       one side only is counted and named.
+     - The agreement tables of every level in shift mode: 16,152 scan inputs
+       on both sides, none timed by one side only, since the flow's timer
+       still clocks the gated registers. Passes.
+   * - 34
+     - The ECO's changed-cell bound in its limits can drift from the new
+       base and disagree with ``make eco-check``.
+     - low
+     - The bound is recomputed from the new base in the same change, and
+       ``make eco-check`` fails when the limits' bound and its own differ.
+     - ``scripts/check_eco.py --limits``, which first fails on the bad case
+       in ``tests/cases/eco_bad`` (its limits allow 5 cells where the check
+       computes 1). Passes.

@@ -780,9 +780,9 @@ netlist differs from the base's. It gives 12,147 um2 of cells with scan twins
 floorplan 62.3% in the base's outline. The pins are copied from the base's
 floorplan into ``flow/bayamo_tbp_fast/pin_boxes.txt`` by
 ``scripts/pin_list.py``, because the pin placer's result depends on the
-netlist. The layout flow reads exactly the libraries that sign-off reads at
-each corner (the first release of each), where the released levels' FF corner
-also reads a later release of one library.
+netlist. Every level's flow reads each cell library once, by the name that
+sign-off reads. The kit's two names for the FF SIMPLE RVT library are one
+file.
 
 The release 1.1 layouts keep some PHY PSDU registers up to 123 um from the
 south edge, where the placer left them. Here each link's PHY trigger and PSDU
@@ -907,7 +907,78 @@ puts the buffer of each input at its pin after the clock tree, which empties
 its long-net class.
 
 The ECO revision is made again by its script on the new routed base, with
-its changed-cell bound taken from that base (section ECO revision). The
-script now repairs hold on the moved TX DMA paths to 8 ps, because sign-off
-read them 6.8 ps below the flow on the new base, and it runs up to five
-repair rounds while anything misses.
+its changed-cell bound taken from that base (section ECO revision). In
+release 1.3 the script repaired hold on the moved TX DMA paths to 8 ps,
+because sign-off read them 6.8 ps below the flow on the new base, and it runs
+up to five repair rounds while anything misses. Release 1.4 found the cause
+of that gap (section Flow and sign-off agreement).
+
+Flow and sign-off agreement
+---------------------------
+
+The layout flow repairs timing on its own view of the block, so its view
+must be sign-off's, or a margin has to stand in for the difference. Release
+1.3 did that on the ECO's moved TX DMA paths (8 ps of hold and 15 ps of
+setup), and its README put the gap on a second release of one FF library.
+That library's two names are one file, so the flow and sign-off already read
+the same bytes.
+
+We compared the two endpoint by endpoint on the routed databases of release
+1.3 under sign-off's own SDC of each mode (``make agreement``, which writes
+every endpoint's slack as the flow times it and sets it beside the facts of a
+sign-off run). Setup at SS and hold at FF are compared in functional mode,
+and hold at FF on the scan inputs in shift mode. Endpoints are put in five
+classes (register to register, input port to register, register to output
+port, macro pins, clock gating), and each class's worst 100 endpoints are
+taken by sign-off's slack and by the flow's. No endpoint was timed by one
+side only in any level or mode. The ICGs' test enable is held at 1 in shift
+mode, and the flow's timer still clocks the gated registers there, so all
+16,152 scan inputs are compared.
+
+Two causes were found on the worst differing paths, and both are fixed in
+the flow:
+
+- Parasitics. The router's own extraction differs from OpenROAD's extractor,
+  which sign-off runs with the kit's rules and cut resistances. Signal nets
+  came out up to about 10% heavier and clock nets about 2% lighter, so setup
+  read up to 24 ps low and hold up to 6 ps high. The flow now writes the
+  routed DEF, extracts it with the same extractor, rules and cut resistances,
+  and reads the SPEF back for both corners (``extract_routed`` in
+  ``flow/corners.tcl``, script ``flow/rcx.tcl``). The routed repair runs in
+  rounds on that extraction, and so do the ECO's rounds.
+- Reference pins. The port delays count from the register nearest the mean
+  clock arrival, which the SDC picks when it is read. The flow read the SDC
+  before any parasitics, so its register stood 2 to 3 ps from the mean on the
+  extracted wires. The flow now reads the SDC again once the parasitics it
+  times with are in place, as sign-off does in each of its sessions.
+
+After these fixes the flow reads no class of any level more than 1.2 ps above
+sign-off. Where it still reads lower, the two timers differ by design:
+
+- For an output delay with a reference pin, the flow's timer takes the pin's
+  clock on the capture side (early for setup, late for hold) with
+  reconvergence credit, and sign-off's on the data's side without it. Output
+  ports read 20 to 29 ps lower in setup and 4 to 17 ps lower in hold in the
+  flow.
+- On some multi-input cells (AO32, OA331, AO332) the flow's timer takes a
+  slower arc for the same slew and load, up to 8 ps a cell, so a few register
+  paths read up to 11 ps lower in setup. The same happens on the AXI4-Lite
+  inputs' hold, where sign-off also credits the register clock's common path
+  (up to 19 ps).
+
+These differences make the flow pessimistic only, so the flow repairs to its
+routed margins (5 ps of setup and 6 ps of hold) on every level and in the
+ECO, whose moved endpoints read at most 1.2 ps (setup) and 0.0 ps (hold)
+above sign-off on the release 1.3 revision. The agreement tables and the
+paths that showed each cause are in the run record "Release 1.4: flow and
+sign-off agreement".
+
+Every level now puts the buffer of each input at its pin after placement,
+as the 1.2 GHz level did, and holds the net from each input pin to its buffer
+from repair. The compact level's 86 late macro input hold
+endpoints of release 1.3 had their cause in the macros' clock branch. One
+BUFx3 of the tree took four macro leaf buffers at 81 ps of slew, and ten
+macros were clocked 16 to 29 ps after the registers. The clock tree step now
+gives such a net a strong driver wherever a macro would be clocked after the
+registers' mean arrival.
+
