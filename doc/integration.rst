@@ -159,15 +159,13 @@ Every port in scan shift        clk      40% of    40% of
                                          5 ns      5 ns
 =============================== ======== ========= ==========
 
-The base of release 1.3 signs off at its budgets with setup slack +27.3 ps at
-SS, hold slack +5.9 ps at FF and the port registers within 21.0 ps of the
-mean. Its layout
-was made for the PHY's 65% from the start, because the ECO can touch neither
-the PHY pins nor their registers, and it meets that budget too. The flow's
-routed timing with the PHY at 65% has +17.7 ps of setup slack at SS.
-The ECO revision signs off at its own budgets with setup slack +21.9 ps
-at SS, hold slack +0.8 ps at FF and the port registers within 28.7 ps of
-the mean. Its worst paths at both corners are TX DMA inputs.
+The base of release 1.4 signs off at its budgets with setup slack +13.2 ps at
+SS, hold slack +8.1 ps at FF and the port registers within 17.1 ps of the
+mean. Its layout was made for the PHY's 65% from the start, because the ECO
+can touch neither the PHY pins nor their registers, and it meets that budget
+too. The ECO revision signs off at its own budgets with setup slack
++11.2 ps at SS, hold slack +6.4 ps at FF and the port registers within
+25.1 ps of the mean. Its worst paths at both corners are TX DMA inputs.
 
 Scan
 ----
@@ -326,52 +324,41 @@ whose model capacitance is over 5 fF form the long-net class and are allowed
 that class, sampled or not, with the routed length of its net inside the
 block (``scripts/long_nets.py``, written to ``long_nets.txt`` in the trial's
 check folder), and fails if a PHY pin is among them. No PHY pin is in the
-class in any level. The pins that are, from the trials of release 1.3:
+class in any level. From release 1.4 every level keeps each input's buffer
+at its pin and holds the pin's net from repair. The pins left in the class,
+from the trials of release 1.4:
 
-============ ================================================ =============== ==========
-Level        Pins (bits)                                      Net inside      Model
-============ ================================================ =============== ==========
-Base, ECO    ``qm2_desc_data`` 0 to 5, 9 to 14, 16 to 20,     45 to 92 um     6.7 to
-             22 to 24, 26, 29, 32, 34 to 37, 41 to 44                         16.9 fF
-Base, ECO    ``qm1_desc_data`` 0, 1, 39                       45 to 47 um     6.6 to
-                                                                              8.8 fF
-Compact      ``qm1_desc_data`` 1 to 3, 5 to 13, 15, 17 to 20, 42 to 94 um     6.7 to
-             23 to 25, 27, 30, 35, 38 to 46                                   19.1 fF
-Compact      ``qm2_desc_data`` 0, 1, 4, 13, 14, 16, 17,       41 to 90 um     7.1 to
-             19 to 24, 26 to 34, 36 to 38, 40 to 42,                          16.3 fF
-             44 to 47, 52 to 55
-Compact      ``dma0_tdata`` 2, 12, 14, 17, 40, 41, 43, 44,    18 to 65 um     5.0 to
-             48, 63, ``dma1_tdata`` 6, 7, 12, 18, 19, 33,                     12.8 fF
-             34, 36, 40, 44, 55, 63, ``dma2_tdata`` 14, 21,
-             25, 45, 55, 59, ``dma0_tkeep[4]``,
-             ``dma1_tkeep[2]``
-1.2 GHz      none
-============ ================================================ =============== ==========
+============ ============================================ =============== ==========
+Level        Pins                                         Net inside      Model
+============ ============================================ =============== ==========
+Base, ECO    none
+Compact      ``dma1_tdata[1]``, ``dma1_tdata[55]``,       20 to 30 um     5.1 to
+             ``dma2_tdata[43]``, ``dma0_tdata[41]``                       6.6 fF
+1.2 GHz      ``dma2_tdata[30]``                           22 um           5.2 fF
+============ ============================================ =============== ==========
 
-The QM descriptor pins are long by design. Each link's stager decodes a
-descriptor in the cycle after its pin register, and the frozen RTL has no
-second register stage on the QM port, so the descriptor registers of the
-links farthest from the west edge stand beside their stagers and the pin's
-net runs there (a register at the west edge would leave the decode a path of
-150 to 200 um, which missed setup by 295 ps in the compact level). A second
-QM register stage is a later RTL change. In the compact level the TX DMA pin
-registers fill a strip 11.2 um wide at the east edge, and the buffers of
-those pins stand west of it with the registers' input muxes. The 1.2 GHz
-level puts the buffer of each input at its pin, so its class is empty. On the
-long-net pins the model is pessimistic for setup by up to 5.1 ps and
-optimistic for hold by up to 5.4 ps, so a top should keep 6 ps of hold margin
-on them or time them flat.
+In the compact level the TX DMA pin registers fill a strip 11.2 um wide at
+the east edge, which keeps other cells out, so the buffers of those pins
+stand 14 to 16 um west of their pins, and the routes around that crowded
+edge make four of their nets a little over 5 fF. In the 1.2 GHz level the
+buffer of ``dma2_tdata[30]`` stands 21 um south of its pin in the north-east
+corner, where the TX DMA pins and pin registers crowd. The QM descriptor pins
+of links 1 and 2, which were in the class up to release 1.3 in the base, the
+ECO and the compact level, have left it. On the long-net pins the model was
+pessimistic for setup by up to 1.3 ps and optimistic for hold by up to
+1.3 ps in the trials, so a top should keep a few ps of hold margin on them
+or time them flat.
 
 =========================================== ============ ============ ============ ============
 Figure (SS; FF)                             Base         ECO          Compact      1.2 GHz
 =========================================== ============ ============ ============ ============
 Block pins connected, without access        211, 0       211, 0       211, 0       211, 0
 Slacks compared at each corner              418          418          418          418
-Inputs in the long-net class, all pins      34           34           98           0
-Sampled pins over 5 fF                      8            8            11; 12       0
-Largest setup difference (ps)               -4.7; -5.1   -4.7; -5.1   -4.9; -4.6   -0.6; -0.5
-Largest hold difference (ps)                +5.4; +4.9   +5.4; +4.9   +4.3; +4.1   +0.5; +0.2
-Worst top hold slack (ps)                   65.0; 0.9    71.3; 0.1    52.8; 25.5   96.6; 16.3
+Inputs in the long-net class, all pins      0            0            4            1
+Sampled pins over 5 fF                      0            0            2            0
+Largest setup difference (ps)               -0.6; -0.5   -0.7; -0.6   -1.3; -1.1   -0.6; -0.5
+Largest hold difference (ps)                +0.3; +0.3   +0.2; +0.2   +1.3; +1.1   -0.3; +0.2
+Worst top hold slack (ps)                   52.8; 14.6   79.1; 11.0   64.4; 17.9   78.9; 9.5
 =========================================== ============ ============ ============ ============
 
 Without derates and uncertainty the outputs still agree within 0.5 ps, and
@@ -381,8 +368,8 @@ the block's own derate in their check arcs (section Hand-off views).
 Not covered: the top has no fillers, no power grid check beyond global
 connection and no DRC beyond the router's, one top SPEF serves both corners,
 and the pins without arcs (``scan_en``, ``scan_out``) are not sampled. The
-figures come from ``make top-trial`` on each level's views of release 1.3
-(2026-12-25).
+figures come from ``make top-trial`` on each level's views of release 1.4
+(2026-12-26).
 
 Compact level
 -------------
@@ -471,10 +458,10 @@ What changed against the base:
 
 ``make views-fast`` builds its views into ``build/views/fast``. Its 2,500
 slacks of 1,267 ports agreed with the block within 0.64 ps at SS and 0.52 ps
-at FF in release 1.2. In the top-level trial of release 1.3 at 0.833 ns the
+at FF in release 1.2. In the top-level trial of release 1.4 at 0.833 ns the
 model and the flat top agreed within 0.6 ps on every sampled pin. The
-level's timing and IR drop are in the run record of release 1.3
-(runs/2026-12-25-release-1.3.rst).
+level's timing and IR drop are in the run record "Release 1.4: flow and
+sign-off agreement".
 
 Figures and their runs
 ----------------------
@@ -482,12 +469,13 @@ Figures and their runs
 ================================================== =====================================
 Figures                                            Run
 ================================================== =====================================
+Release 1.4 timing, port skew and IR drop of all   Run record "Release 1.4: flow and
+four layouts, the flow's agreement with sign-off   sign-off agreement"
+Release 1.4 models, trial and long-net class       ``make views`` and ``make top-trial``
+                                                   for each layout on 2026-12-26, on
+                                                   the layouts of that record
 Release 1.3 timing, port skew and IR drop of all   Run record "Release 1.3: port
 four layouts, scan chain heads, PHY registers      registers at the pins"
-Release 1.3 models, trial and long-net class       ``make views`` and ``make top-trial``
-                                                   for each layout on 2026-12-25, on
-                                                   the layouts of that record (the
-                                                   ECO's after its repair rounds)
 Base timing, port skew, the PHY at 65% on the      Run record "Closure of the base: hold
 base                                               repair by class, 2026-12-24" (commit
                                                    2db696a)

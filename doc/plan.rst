@@ -638,9 +638,11 @@ each. They lie just south of the pin registers (y = 80 to 105 um), so each pin
 net stays under about 65 um and needs about one buffer. The plan estimated
 about 430 changed cells against a limit of 1,600. The limit is 2% of the
 standard cells of the routed base that the ECO starts from, rounded down, in
-the ECO's limits and in ``make eco-check`` alike. On the base of release 1.3
-the ECO changed 826 of the 1,735 that 2% of its 86,778 cells allows (run
-record "Release 1.3: port registers at the pins"). On the base of release
+the ECO's limits and in ``make eco-check`` alike, and ``make eco-check``
+fails when the two differ. On the base of release 1.4 the ECO changed 781 of
+the 1,739 that 2% of its 86,957 cells allows (run record "Release 1.4: flow
+and sign-off agreement"), and on the base of release 1.3 it changed 826 of
+1,735. On the base of release
 1.0 it changed 877 of 1,727: the 426 port buffers and the 258 other cells of
 the port paths moved with their pins, 120 hold buffers on those paths moved,
 63 hold buffers were added and 10 cells resized (run record "ECO revision: TX

@@ -1,6 +1,83 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 makes the layout flow time the routed block as sign-off does.
+The gap that release 1.3's ECO covered with margins of 8 ps (hold) and 15 ps
+(setup) came from the router's own extraction and from port delays taken
+before any parasitics, not from a second library release, which the kit
+links to the first. Both are fixed in the flow, and the base, the compact
+level and the 1.2 GHz level were laid out again from the released netlists,
+with each input's buffer at its pin. The ECO revision was made again by its
+script on the new base, with the routed stage's margins. The RTL, the
+outlines, the pins, the power grids and the port budgets are those of
+release 1.3 (run record "Release 1.4: flow and sign-off agreement"). Each
+configuration signed off with ``--record`` on commit cae6dae:
+
+============================ ===================== ===================== ====================================================================
+Configuration                Setup, SS             Hold, FF              SHA-256 of the signed-off routed DEF
+============================ ===================== ===================== ====================================================================
+``bayamo_tbp``               +13.2 ps              +8.1 ps               ``f582608c9d88574a69c4bb8c7d7cd691a6dbaedc60b5643b176ecc1918dcfccc``
+``bayamo_tbp_eco``           +11.2 ps              +6.4 ps               ``23d8490e106544dcad59449116fdfc48fb028270010967d81f89b8ffb81f65d2``
+``bayamo_tbp_compact``       +36.7 ps              +10.0 ps              ``227e5fcddd3a3bc2e46fd6cb3d88ba095a61477de438c00b734c2c9d899fb602``
+``bayamo_tbp_fast``          +6.9 ps               +8.5 ps               ``f4667a2321b13ac41749a21c2047f4033790ab6cbb155c6464a6cc500f5d8a83``
+============================ ===================== ===================== ====================================================================
+
+A clean checkout's ``make`` rebuilds each routed DEF byte for byte at the
+pinned thread counts, so ``sha256sum build/flow/final.def build/eco/final.def
+build/compact/final.def build/fast/final.def`` compares a rebuild with this
+table. Release 1.3's commit still builds release 1.3: at the start of this
+release, ``make`` rebuilt all four of its routed DEFs from committed files
+with the SHA-256 sums of release 1.3 (the flow was then that of commit
+8a85182).
+
+What changed since release 1.3:
+
+- The routed wires are extracted by OpenROAD's extractor with the kit's
+  rules and cut resistances, as sign-off extracts them, and the SDC is read
+  again on those parasitics, so that the port delays count from the register
+  nearest the mean arrival. The routed repair and the ECO's rounds time with
+  that extraction. On the release 1.3 databases the flow had read setup up to
+  24 ps below sign-off and hold up to 10 ps above it. Now it reads no class
+  of paths more than 1.2 ps above sign-off in any level.
+- The ECO script repairs to the routed stage's margins (5 ps of setup, 6 ps
+  of hold) in place of 15 ps and 8 ps. Its moved TX DMA endpoints read at
+  most 1.2 ps (setup) and 0.2 ps (hold) below sign-off and never above it,
+  and the new ECO signed off with +6.4 ps of hold (+0.8 ps in release 1.3).
+  Its bound is 1,739 changed cells (2% of the new base's 86,957), and
+  ``make eco-check`` fails when the ECO limits hold another. It changed 781.
+- Every level keeps each input's buffer at its pin and holds the pin's net
+  from repair. The QM descriptor pins have left the models' long-net class.
+  Four TX DMA data pins of the compact level and one of the 1.2 GHz level
+  stay in it (integration notes).
+- The clock tree step gives a net that takes macro leaf buffers a strong
+  driver where a macro would be clocked after the registers. That was the
+  cause of the compact level's 86 late macro input hold endpoints of release
+  1.3. The new tree needed no such change in any level.
+- Each cell library is read once, by the name that sign-off reads. The
+  README's claim that the flow read a second FF library release is withdrawn,
+  and the ``FIRST_RELEASE_ONLY`` and ``INPUT_BUFFERS_AT_PINS`` switches of
+  the 1.2 GHz level are gone.
+- ``make agreement`` sets the flow's timing of a routed level beside a
+  sign-off run's, endpoint by endpoint and by class.
+- The bench catches the held-open framer clock gate (mutants 29 of 30 and 19
+  of 20), and ``make counter-proof`` proves the status counters' saturation.
+
+Weaknesses that stand:
+
+- The flow reads output ports 4 to 29 ps, and some paths through multi-input
+  cells and the AXI4-Lite inputs up to 19 ps, below sign-off, because the two
+  timers treat a reference pin's clock and those cells' arcs differently. The flow is
+  pessimistic there, never optimistic.
+- Survivors 15 and 107 of sign-off's mutant draw.
+- The long-net pins above. A top should keep a few ps of hold margin on them
+  or time them flat.
+- Everything listed under release 1.3 below except the ECO's thin hold, the
+  QM descriptor pins in the long-net class, the library claim and the
+  survivor that is now caught.
+
 Release 1.3
 -----------
 

@@ -26,6 +26,14 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-25 1.3 compact     sign-off      +17.0    0      +9.3 (FF)  0        0         87,213
 2026-12-25 1.3 1.2 GHz, r1 detailed      +6.5     0      +8.8 (FF)  0        not run   87,853
 2026-12-25 1.3 1.2 GHz     sign-off      +9.9     0      +8.9 (FF)  0        0         87,353
+2026-12-26 1.4 base, r1    detailed      +14.7    0      +8.2 (FF)  0        not run   87,049
+2026-12-26 1.4 ECO, r1     detailed      +6.2     0      +6.0 (FF)  0        not run   87,119
+2026-12-26 1.4 compact, r1 detailed      +35.2    0      +9.3 (FF)  0        not run   87,086
+2026-12-26 1.4 1.2 GHz, r1 detailed      +6.5     0      +8.5 (FF)  0        not run   87,494
+2026-12-26 1.4 base        sign-off      +13.2    0      +8.1 (FF)  0        0         86,957
+2026-12-26 1.4 ECO         sign-off      +11.2    0      +6.4 (FF)  0        0         87,016
+2026-12-26 1.4 compact     sign-off      +36.7    0      +10.0 (FF) 0        0         87,068
+2026-12-26 1.4 1.2 GHz     sign-off      +6.9     0      +8.5 (FF)  0        0         87,514
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -42,6 +50,10 @@ The rows marked 1.3 are release 1.3's layouts (2026-12-25-release-1.3.rst).
 Its compact round r1 held the PHY registers in the base's 10.8 um band and
 was stopped on its repaired global routes. The 1.2 GHz round r1 met timing
 but failed its top-level trial, and "ECO, first" failed sign-off on hold.
+The rows marked 1.4 are release 1.4's layouts with the flow that times the
+routed wires as sign-off does (2026-12-26-release-1.4.rst). Their r1 rounds
+met timing but left two base inputs in the long-net class, and the base's
+sign-off of r1 was stopped.
 
 The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
@@ -53,7 +65,9 @@ frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
 from a clean checkout of commit b53ddd4 (2026-12-25-release-1.1.rst), and
 of all four from a clean checkout of commit 8f69b29
 (2026-12-25-release-1.2.rst), which repeated those figures, and release 1.3
-with the port register rules (2026-12-25-release-1.3.rst). runs/signoff.csv holds the main
+with the port register rules (2026-12-25-release-1.3.rst), and release 1.4
+with the flow's agreement with sign-off (2026-12-26-release-1.4.rst).
+runs/signoff.csv holds the main
 figures of the last whole sign-off of each configuration, written by
 ``signoff run --record``, and the sign-off's record check compares later runs
 with it. The WNS of the ECO and compact rows is against the after-ECO
