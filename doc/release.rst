@@ -13,8 +13,29 @@ level and the 1.2 GHz level were laid out again from the released netlists,
 with each input's buffer at its pin. The ECO revision was made again by its
 script on the new base, with the routed stage's margins. The RTL, the
 outlines, the pins, the power grids and the port budgets are those of
-release 1.3 (run record "Release 1.4: flow and sign-off agreement"). Each
-configuration signed off with ``--record`` on commit cae6dae:
+release 1.3 (run record "Release 1.4: flow and sign-off agreement").
+Release 1.4 is commit 9b46ba5 of the main branch. All four configurations
+passed ``signoff run --release`` on it, in a clean checkout that ran ``make
+signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` under ``env -i`` with an
+empty ``HOME`` in 109 minutes on 2026-12-26 (sign-off version 1.6d, 8 cores
+a run, beside a CI run for its first half hour):
+
+==================================== ========== ============ =========
+Configuration                        Run on     Verdict      Checks
+==================================== ========== ============ =========
+``signoff/bayamo_tbp.toml``          9b46ba5    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_eco.toml``      9b46ba5    SIGNOFF PASS 30 passed
+``signoff/bayamo_tbp_compact.toml``  9b46ba5    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_fast.toml``     9b46ba5    SIGNOFF PASS 29 passed
+==================================== ========== ============ =========
+
+The record check of each run passed, and each routed DEF that the checkout
+rebuilt had the SHA-256 of its recorded sign-off below. Those sign-offs ran
+with ``--record`` on the same layouts, all four on commit cae6dae, whose
+layout scripts are those of 9b46ba5. ``make views`` and ``make top-trial`` of
+every level then passed in that checkout. CI from a clean clone of 9b46ba5
+with an empty ``HOME`` passed in 1,712 s. The later commits change only
+records and documents.
 
 ============================ ===================== ===================== ====================================================================
 Configuration                Setup, SS             Hold, FF              SHA-256 of the signed-off routed DEF

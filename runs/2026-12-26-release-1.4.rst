@@ -506,6 +506,18 @@ revision (+6.4 ps). In the 1.2 GHz level it is a scan input in link 0's
 budget unit (+8.5 ps), and its worst setup path is the solver's fit check
 (+6.9 ps, +9.9 ps in release 1.3).
 
+Release run
+-----------
+
+A clean clone of commit 9b46ba5, which holds these records, ran ``make
+signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` under ``env -i`` with an
+empty ``HOME`` in 6,517 s. It rebuilt the four layouts and the ECO, passed
+the own checks, and all four configurations gave SIGNOFF PASS with the
+release bars, their record checks included (29, 30, 29 and 29 checks). All
+four routed DEFs had the SHA-256 sums of the recorded runs (release notes).
+``make views`` and ``make top-trial`` of every level passed in the same
+checkout, and CI from a clean clone of 9b46ba5 passed in 1,712 s beside it.
+
 Views and top-level trial
 -------------------------
 
