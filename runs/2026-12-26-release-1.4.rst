@@ -170,7 +170,7 @@ Fixes
   SPEFs are the same file), and reads the SDC again. The route stage, the
   routed repair, its reports and every ECO round time with it. The routed
   repair now runs in rounds of ``repair_timing`` with the ECO's steps,
-  because laypnr's own routed repair extracts internally.
+  because the router's own routed repair extracts internally.
 - The route stage reads the SDC again on its global route estimates too.
 - Each cell library is read once, by the name that sign-off reads. The kit's
   two names of the FF SIMPLE RVT library are one file, so nothing changed in
