@@ -2,12 +2,7 @@
 # them: the kit's rules, and the kit's cut resistances in the technology.
 
 set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_32x46.lef
+source [file dirname [info script]]/lefs.tcl
 read_def $::env(EXTRACTION_DEF)
 
 # The kit's RC script gives the cut resistances in kilohms, and the

@@ -8,13 +8,7 @@ file mkdir $results
 set vt_flavours {R L SL}
 set lib_dir $platform/lib/NLDM
 
-# physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_32x46.lef
+source [file dirname [info script]]/lefs.tcl
 
 proc read_design_constraints {} {
   foreach sdc $::env(SDC_FILES) {
