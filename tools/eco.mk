@@ -38,7 +38,7 @@ eco-check: $(ECO_DIR)/final.odb
 # pins on the east edge
 eco-gds: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py flow/picture.tcl
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py flow/picture.tcl flow/lefs.tcl
 	rm -f $@ $(ECO_DIR)/final.png
 	$(call gds_merge,$(ECO_DIR),M4 M6)
 

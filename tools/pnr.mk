@@ -4,7 +4,7 @@ FLOW_DIR := build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_THREADS ?= 8
 PNR_SDC := constraints/func.sdc
-PNR_COMMON := flow/views.tcl flow/setup.tcl $(PNR_SDC)
+PNR_COMMON := flow/views.tcl flow/lefs.tcl flow/setup.tcl $(PNR_SDC)
 # The level's own outline and DMA pin files, and its placement density
 LEVEL_FLOW ?= flow/bayamo_tbp
 PLACE_DENSITY ?= 0.68
@@ -12,7 +12,7 @@ PLACE_DENSITY ?= 0.68
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   $(sort flow/bayamo_tbp/outline.tcl flow/bayamo_tbp/registers.tcl $(LEVEL_FLOW)/outline.tcl $(LEVEL_FLOW)/registers.tcl) \
   $(wildcard $(LEVEL_FLOW)/pins.tcl $(LEVEL_FLOW)/pin_boxes.txt)
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/picture.tcl flow/lefs.tcl
 
 # Settings of a level for the layout scripts, as environment assignments
 LEVEL_ENV ?=

@@ -52,7 +52,7 @@ endef
 gds: $(FLOW_DIR)/final.gds
 
 # The picture shows the cells, the macros, M7 and the M9 straps.
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb flow/gds.py flow/picture.tcl
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb flow/gds.py flow/picture.tcl flow/lefs.tcl
 	rm -f $@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.png
 	cp $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.odb
 	cp $(FLOW_DIR)/route.def $(FLOW_DIR)/final.def

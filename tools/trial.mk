@@ -23,7 +23,7 @@ TRIAL_BAD_CASES := tests/cases/trial_bad
 TRIAL_LONG_NETS_BAD := tests/cases/long_nets_bad
 # routed DEF of the layout that the views were written from
 TRIAL_DEF := $(VIEWS_FROM_$(TRIAL_REVISION))/final.def
-TRIAL_LAYOUT_SCRIPTS := flow/views.tcl flow/libraries.tcl flow/trial_common.tcl flow/trial_top.tcl flow/trial_route.tcl
+TRIAL_LAYOUT_SCRIPTS := flow/views.tcl flow/lefs.tcl flow/libraries.tcl flow/trial_common.tcl flow/trial_top.tcl flow/trial_route.tcl
 TRIAL_LAYOUT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.lef bayamo_tbp_ss.lib bayamo_tbp_ff.lib)
 TRIAL_FLAT_VIEWS := $(addprefix $(TRIAL_VIEWS)/,bayamo_tbp.v bayamo_tbp_ss.spef bayamo_tbp_ff.spef)
 

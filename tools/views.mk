@@ -4,7 +4,7 @@
 VIEWS_DIR := build/views
 VIEWS_THREADS := 2
 VIEWS_BAD_CASES := tests/cases/views_bad
-VIEWS_SCRIPTS := flow/views.tcl flow/libraries.tcl flow/abstract.tcl flow/abstract_check.tcl flow/timing_model.tcl \
+VIEWS_SCRIPTS := flow/views.tcl flow/lefs.tcl flow/libraries.tcl flow/abstract.tcl flow/abstract_check.tcl flow/timing_model.tcl \
   flow/model_check.tcl
 # Largest difference between a model's port slack and the block's own (ps)
 VIEWS_TOLERANCE := 2
