@@ -34,8 +34,11 @@ rebuilt had the SHA-256 of its recorded sign-off below. Those sign-offs ran
 with ``--record`` on the same layouts, all four on commit cae6dae, whose
 layout scripts are those of 9b46ba5. ``make views`` and ``make top-trial`` of
 every level then passed in that checkout. CI from a clean clone of 9b46ba5
-with an empty ``HOME`` passed in 1,712 s. The later commits change only
-records and documents.
+with an empty ``HOME`` passed in 1,712 s. The later commits change records
+and documents, and one that changes no result: f8f30c0 reads the kit's and the
+memories' LEFs from one script, ``flow/lefs.tcl``, in the layout stages, the
+pictures and the extraction, and a full rebuild gave the same four routed
+DEFs byte for byte.
 
 ============================ ===================== ===================== ====================================================================
 Configuration                Setup, SS             Hold, FF              SHA-256 of the signed-off routed DEF
