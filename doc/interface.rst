@@ -46,6 +46,8 @@ reg_rst_n        in    1     Register-domain reset, active low. See Resets.
 clk_reg_phase    out   1     High in each ``clk`` cycle that ends with a rising edge of
                              the register clock. Registered on ``clk``.
 scan_en          in    1     Scan shift enable. Held low in functional operation.
+                             While high it opens every clock gate, the macros'
+                             gates included.
 scan_in          in    16    Scan chain inputs.
 scan_out         out   16    Scan chain outputs, forced low while ``scan_en`` is low.
 ================ ===== ===== =========================================================
@@ -411,6 +413,10 @@ outputs stay low until the logic behind them is out of reset. They rise within
 8 ``clk`` cycles of the pin's rising edge on the core ports and within 12 on the
 register port, and a request that is offered from the first cycle after the
 pin rises is taken once they do.
+
+The memory macros are clocked only in the cycles of their own reads and
+writes, in every cycle while the core reset is asserted, and in every cycle
+of scan shift.
 
 A core reset alone leaves the register file and the AXI4-Lite slave working,
 and reads of the counters return zero while it lasts. A register reset alone

@@ -317,7 +317,7 @@ divider keeps running and the other domain goes on working.
 All flops but the synchronizers and the divider reset synchronously, because
 the kit has no scan flop with an asynchronous reset. A synchronous reset needs
 clock edges, and several branches are gated (the prefix-sum arrays of each
-candidate, the framer of each link and the register file). The clock-gate
+candidate, the framer of each link, the register file and each macro). The clock-gate
 wrapper ORs its domain's reset into the gate enable, so a reset always opens
 the gates of its domain. In scan shift the synchronized resets follow the pins
 directly, so the tester controls them without the synchronizer delay.
@@ -370,6 +370,34 @@ They return the read word only in the cycle after a read and a changing
 pattern in every other cycle. Logic that relies on the macro holding its
 output then fails in simulation, as it might on silicon, and the framer
 registers the read data in the cycle after each read.
+
+Each macro is clocked through a clock gate of its own (``ICGx1``, in the
+memory wrapper), enabled by the macro's access enable, the same signal that
+drives ``ce_in``. The kit's memory views charge 1.345 pJ on each edge of the
+clock pin whether the macro is enabled or not, and a macro is enabled in only
+about 4% of the workload's cycles (see Power). The gate changes no access:
+
+- A read still takes place at the edge that ends its cycle, and the framer
+  registers the word in the next cycle, the only one in which it uses it. In
+  the cycles after that the output holds instead of changing, and nothing
+  reads it then.
+- A write still takes place at the edge of its own cycle. Writes to the
+  winner are blocked from the cycle of its lock, and the block acts on the
+  enable, so a blocked write neither clocks nor writes the macro.
+- The read-data select is registered on the free-running clock from the AC
+  of each read, so it points at the macro that was read one cycle earlier,
+  whatever the other macros did in between.
+
+The gate follows the rule of the other gates. The core reset opens it, so the
+macros are clocked during a reset as before, and ``scan_en`` opens it in
+shift, where the macros are clocked in every cycle as before. Its enable is
+timed as theirs, by the gating check at the gate's ``ENA`` pin.
+
+The gate cannot drive the 25 fF clock pin itself (about 240 ps of slew at TT).
+The clock tree step places each gate beside its macro's clock pin, drives the
+pin through a ``BUFx16f`` beside it, and asks the tree for each macro pin
+25 ps ahead of the registers' mean, so that the macros stay early, as the
+hold paragraph below wants.
 
 The macros have a typical timing view only, so every macro arc gets a 10%
 derate at both corners, and every figure below that rests on a macro is an

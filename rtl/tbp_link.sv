@@ -329,6 +329,8 @@ module tbp_link
 
     tbp_sram_256x64 u_image (
       .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
       .enable     (image_read | image_write),
       .write      (~image_read),
       .address    (image_read ? frame_image_address : stage_image_address),
@@ -338,6 +340,8 @@ module tbp_link
 
     tbp_sram_32x46 u_desc (
       .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
       .enable     (desc_read | desc_write),
       .write      (~desc_read),
       .address    (desc_read ? frame_desc_address : stage_desc_address),
