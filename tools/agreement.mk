@@ -8,7 +8,7 @@ AGREEMENT_SDC ?= $(PNR_SDC)
 AGREEMENT_DIR ?= $(FLOW_DIR)/agreement
 # a sign-off run's folder with its timing facts, from --only timing or a whole run
 AGREEMENT_SIGNOFF ?= build/signoff
-AGREEMENT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(AGREEMENT_DIR) AGREEMENT_DB=$(AGREEMENT_DB) \
+AGREEMENT_RUN = ROUTER_SETTINGS=tools/router.tcl PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(AGREEMENT_DIR) AGREEMENT_DB=$(AGREEMENT_DB) \
   $(LEVEL_ENV) FLOW_ECO_BUDGETS= laypnr -threads $(PNR_THREADS) -no_splash -exit flow/agreement.tcl
 AGREEMENT_FACTS = $(AGREEMENT_SIGNOFF)/timing/$(1)/$(2)/sta.tsv
 

@@ -9,7 +9,7 @@ ECO_SCRIPTS := flow/corners.tcl flow/libraries.tcl flow/rcx.tcl flow/eco.tcl flo
 
 # Scan enable stays free, as in routing, so that hold repair sees the shift
 # paths too. The thread count is fixed as for the base.
-ECO_RUN = SCAN_EN_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
+ECO_RUN = SCAN_EN_FREE=1 ROUTER_SETTINGS=tools/router.tcl PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
   SDC_FILES="$(ECO_SDC)" laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: eco eco-check eco-gds eco-equivalence

@@ -4,7 +4,7 @@ FLOW_DIR := build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_THREADS ?= 8
 PNR_SDC := constraints/func.sdc
-PNR_COMMON := flow/views.tcl flow/lefs.tcl flow/setup.tcl $(PNR_SDC)
+PNR_COMMON := flow/views.tcl flow/lefs.tcl flow/setup.tcl tools/router.tcl $(PNR_SDC)
 # The level's own outline and DMA pin files, and its placement density
 LEVEL_FLOW ?= flow/bayamo_tbp
 PLACE_DENSITY ?= 0.68
@@ -18,7 +18,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/p
 LEVEL_ENV ?=
 
 # The thread count is fixed, so that runs repeat on any machine.
-PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
+PNR_RUN = ROUTER_SETTINGS=tools/router.tcl PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) \
   SDC_FILES="$(PNR_SDC)" LEVEL_FLOW=$(LEVEL_FLOW) PLACE_DENSITY=$(PLACE_DENSITY) $(LEVEL_ENV) \
   laypnr -threads $(PNR_THREADS) -no_splash -exit
 

@@ -65,3 +65,21 @@ eco-budgets: $(FLOW_DIR)/route.odb
 	$(ROUTE_RUN) flow/eco_budgets.tcl > $(FLOW_DIR)/eco_budgets.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/eco_budgets.log; exit 1; }
 	@cat $(FLOW_DIR)/eco_budgets.rpt
+
+# Macro clock figures of a layout at SS, FF and TT, one corner a session:
+# arrival against the registers' mean, gate and buffer delays, pin slew,
+# gating check and macro input hold. An unrouted database is timed on
+# placement estimates (MACRO_CLOCK_SPEF empty).
+MACRO_CLOCK_DB ?= $(FLOW_DIR)/final.odb
+MACRO_CLOCK_SPEF ?= $(FLOW_DIR)/extraction.spef
+MACRO_CLOCK_DIR ?= $(FLOW_DIR)/macro_clock
+.PHONY: macro-clock
+macro-clock:
+	@test -f $(MACRO_CLOCK_DB) || { echo "macro-clock: no database at $(MACRO_CLOCK_DB)"; exit 1; }
+	mkdir -p $(MACRO_CLOCK_DIR)
+	for corner in SS FF TT; do \
+	  MACRO_CLOCK_CORNER=$$corner MACRO_CLOCK_DB=$(MACRO_CLOCK_DB) MACRO_CLOCK_SPEF=$(MACRO_CLOCK_SPEF) \
+	    MACRO_CLOCK_OUT=$(MACRO_CLOCK_DIR)/$$corner.tsv $(PNR_RUN) flow/macro_clock.tcl \
+	    > $(MACRO_CLOCK_DIR)/$$corner.log 2>&1 || { tail -20 $(MACRO_CLOCK_DIR)/$$corner.log; exit 1; }; \
+	  test $$(wc -l < $(MACRO_CLOCK_DIR)/$$corner.tsv) -eq 25 || { echo "macro-clock: $$corner.tsv lacks macros"; exit 1; }; \
+	done
