@@ -50,38 +50,108 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "input buffers: $moved moved to their pins"
+
+# Each macro's clock gate is placed beside the macro's clock pin, where its
+# buffer will stand, just outside the macro's halo on the pin's side.
+proc beside_pin {iterm master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {round(2.5 * $dbu)}]
+  set sides [list \
+    [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap - [$master getWidth]}] $y \
+    [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y \
+    [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap - [$master getHeight]}] \
+    [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]
+  set best {}
+  foreach {distance side_x side_y} $sides {
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $side_x $side_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macro_clock_gates 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "macro clock: [$inst getName] is clocked by [$gate getName], not a clock gate"
+  }
+  lassign [beside_pin $pin [$gate getMaster]] x y
+  $gate setLocation $x $y
+  incr macro_clock_gates
+}
+puts "macro clock gates: $macro_clock_gates placed beside their macros"
 detailed_placement
+
+estimate_parasitics -placement
+
+# Each macro's clock pin is asked for 25 ps ahead of the registers, which the
+# tree builds as skew on purpose. Behind its gate and buffer a macro balanced
+# with the registers would have little margin, and it came up to 7 ps after
+# them once its buffer was made strong.
+set macro_clock_pins [lmap inst $macros {get_pins [$inst getName]/clk}]
+set_clock_latency -25 $macro_clock_pins
 
 # Inverters are kept out of the tree, so that every tree net has the clock's
 # own polarity. Leaves drive 32 pins at most, because the packed pin register
 # rows on the east edge left 64-pin leaves at 78 ps of slew.
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew 40 -max_slew 40 -sink_clustering_size 32 -no_inverters
+clock_tree_synthesis -max_skew 40 -max_slew 40 -sink_clustering_size 32 -no_inverters {*}$::clock_tree_options
+unset_clock_latency $macro_clock_pins
 report_cts -out_file $results/cts_tree.rpt
 
-# The tree gives each macro a leaf buffer of its own. Each of these buffers
-# is moved up to the net one level higher, which clocks its macro one buffer
-# stage (up to some 30 ps) ahead of the registers. That meets most of the hold
-# at the macro inputs and gives the read paths the same time.
+# Each macro's clock comes through a clock gate of its own, which an ICGx1
+# cannot drive into the 25 fF clock pin (about 240 ps of slew at TT). Each
+# gate drives a strong buffer beside the pin instead, and whatever the tree put
+# between gate and macro goes.
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    set leaf [$pin getNet]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    if {[llength [$leaf getITerms]] != 2} {
-      error "clock tree: [$inst getName] shares its leaf net [$leaf getName]"
+set macro_gates {}
+set removed_buffers 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  set tree_buffers {}
+  while {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match BUF* [[$gate getMaster] getName]]} {
+      error "clock tree: [$inst getName] is clocked by [$gate getName], not a buffer or a clock gate"
     }
-    set input [$leaf_buffer findITerm A]
-    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    set upper_net [$upper getNet]
-    $input disconnect
-    $input connect $upper_net
-    set_dont_touch [get_cells [$leaf_buffer getName]]
-    lappend macro_pins [$inst getName]/clk
-    dict set macro_drivers [$inst getName]/clk [[$upper_net getFirstOutput] getInst]
+    lappend tree_buffers $gate
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
   }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach buffer $tree_buffers {
+    set output_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output_net ne $gated_net && [llength [$output_net getITerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  $pin disconnect
+  incr removed_buffers [llength $tree_buffers]
+  if {[llength [$gated_net getITerms]] != 1} {
+    error "clock tree: the gate [$gate getName] of [$inst getName] drives other pins"
+  }
+
+  set name [string map {.u_macro {} . _ \\ {} [ {} ] {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_clock_buffer]
+  set macro_net [odb::dbNet_create $block ${name}_clock]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  lassign [beside_pin $pin [$buffer getMaster]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend macro_pins [$inst getName]/clk
+  dict set macro_gates [$inst getName]/clk $gate
 }
+puts "macro clock: [llength $macros] strong buffers behind their gates, $removed_buffers tree buffers removed"
 
 # Port budgets are taken again from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -90,36 +160,89 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_stage_summary tree
-proc macro_clock_offsets {pins} {
-  set mean [mean_clock_arrival clk slow]
+proc macro_clock_offsets {pins {quiet 0}} {
   set offsets {}
-  foreach pin $pins {
-    set offset [expr {[get_property [get_pins $pin] arrival_max_rise] / 1.05 - $mean}]
-    puts [format "macro clock %s: %.1f ps from the registers' mean at slow" $pin $offset]
-    dict set offsets $pin $offset
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at $pin ($corner)"
+      }
+      set offset [expr {($early + $late) / 2 - $mean}]
+      if {!$quiet} {
+        puts [format "macro clock %s: %.1f ps from the registers' mean at %s" $pin $offset $corner]
+      }
+      if {![dict exists $offsets $pin] || $offset > [dict get $offsets $pin]} {
+        dict set offsets $pin $offset
+      }
+    }
   }
   return $offsets
 }
-set offsets [macro_clock_offsets $macro_pins]
 
-# A net that takes several macro leaf buffers can have a weak driver. In the
-# compact level one BUFx3 took four of them at 81 ps of slew, and ten macros
-# were clocked up to 29 ps after the registers, so hold repair had to delay
-# 86 macro inputs. Such a driver is replaced by a strong buffer.
-set late_drivers {}
-foreach pin $macro_pins {
-  if {[dict get $offsets $pin] > 0.0} {
-    set driver [dict get $macro_drivers $pin]
-    dict set late_drivers [$driver getName] $driver
+# A macro still behind the registers' mean has its gate moved up the tree one
+# buffer level at a time, and a net that takes the gates of late macros gets
+# a strong driver, as a net of several macro branches once had an 81 ps slew
+# behind a BUFx3. Moved gates load the upper levels with long branches, which
+# spread the registers' arrivals by 20 ps more on the base, so this is only
+# the fallback to the skew asked of the tree.
+proc late_macro_pins {offsets} {
+  set late {}
+  dict for {pin offset} $offsets {
+    if {$offset > 0.0} {
+      lappend late $pin
+    }
   }
+  return $late
 }
-dict for {name driver} $late_drivers {
-  puts "macro clock: $name [[$driver getMaster] getName] replaced by BUFx16f_ASAP7_75t_SL"
-  replace_cell [get_cells $name] BUFx16f_ASAP7_75t_SL
+proc gate_tap_driver {gate} {
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
 }
-if {[dict size $late_drivers]} {
+for {set round 1} {$round <= 4} {incr round} {
+  set late_pins [late_macro_pins [macro_clock_offsets $macro_pins [expr {$round > 1}]]]
+  puts "macro clock round $round: [llength $late_pins] of [llength $macro_pins] macros behind the registers' mean"
+  if {![llength $late_pins]} {
+    break
+  }
+  foreach pin $late_pins {
+    set gate [dict get $macro_gates $pin]
+    set driver [gate_tap_driver $gate]
+    if {$driver eq "NULL"} {
+      puts "macro clock: $pin is tapped at the root"
+      continue
+    }
+    set upper_net [[$driver findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $upper_net
+  }
   estimate_parasitics -placement
-  macro_clock_offsets $macro_pins
+
+  set strong_drivers {}
+  foreach pin [late_macro_pins [macro_clock_offsets $macro_pins 1]] {
+    set driver [gate_tap_driver [dict get $macro_gates $pin]]
+    if {$driver ne "NULL" && [[$driver getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+      dict set strong_drivers [$driver getName] $driver
+    }
+  }
+  dict for {name driver} $strong_drivers {
+    puts "macro clock: $name [[$driver getMaster] getName] replaced by BUFx16f_ASAP7_75t_SL"
+    replace_cell [get_cells $name] BUFx16f_ASAP7_75t_SL
+  }
+  estimate_parasitics -placement
+}
+dict for {pin gate} $macro_gates {
+  set_dont_touch [get_cells [$gate getName]]
+}
+set offsets [macro_clock_offsets $macro_pins]
+dict for {pin offset} $offsets {
+  if {$offset > 0.0} {
+    error [format "macro clock: %s is %.1f ps behind the registers' mean after four rounds" $pin $offset]
+  }
 }
 
 source [file dirname [info script]]/scan_reorder.tcl
@@ -131,6 +254,23 @@ repair_timing -setup -setup_margin 10
 report_hold_classes $results/cts_hold_classes.rpt 10
 detailed_placement
 check_placement -verbose
+
+# gate and buffer within 10 um of the macro clock pin
+dict for {pin gate} $macro_gates {
+  set iterm [[$block findInst [string range $pin 0 end-4]] findITerm clk]
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set pin_box [$iterm getBBox]
+  foreach cell [list $gate $buffer] {
+    set box [$cell getBBox]
+    set dx [expr {max(0, max([$pin_box xMin] - [$box xMax], [$box xMin] - [$pin_box xMax]))}]
+    set dy [expr {max(0, max([$pin_box yMin] - [$box yMax], [$box yMin] - [$pin_box yMax]))}]
+    set distance [expr {hypot($dx, $dy) / $dbu}]
+    puts [format "macro clock: %s %s %.2f um from %s" [[$cell getMaster] getName] [$cell getName] $distance $pin]
+    if {$distance > 10.0} {
+      error [format "macro clock: %s stands %.2f um from %s" [$cell getName] $distance $pin]
+    }
+  }
+}
 global_connect
 
 # reports

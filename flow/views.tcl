@@ -101,3 +101,9 @@ proc design_area {} {
   return [dict create cells $cells macros $macros area $area \
     core_w $core_w core_h $core_h utilization [expr {100.0 * $area / ($core_w * $core_h)}]]
 }
+
+# settings of the tool that runs the stage
+set ::clock_tree_options {}
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
