@@ -82,6 +82,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/agreement.mk
 include tools/formal.mk
+include tools/power.mk
 
 # The compact level: the same netlist and flow in a smaller outline of its
 # own, with the TX DMA on the east edge and the after-ECO budgets. Each
