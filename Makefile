@@ -29,6 +29,13 @@ check-targets: $(FLOW_DIR)/route.odb
 	python3 scripts/check_targets.py --self-test tests/cases/targets_bad
 	python3 scripts/check_targets.py $(FLOW_DIR) --clk-period-ps $(CLK_PERIOD_PS)
 
+# Macro clocks of a routed level against the rules of their gates: every
+# macro ahead of the registers' mean at SS and FF, at most 60 ps of slew at TT
+.PHONY: macro-clock-check eco-macro-clock-check
+macro-clock-check: macro-clock
+	python3 scripts/macro_clock_table.py --self-test tests/cases/macro_clock_bad
+	python3 scripts/macro_clock_table.py $(notdir $(FLOW_DIR))=$(MACRO_CLOCK_DIR) --gated $(notdir $(FLOW_DIR))
+
 # Placed instances by class, on a layout that is already built. The files are
 # checked by hand, so that this target never starts a rerun of the flow.
 SIZE_DEF ?= $(FLOW_DIR)/final.def
@@ -48,7 +55,8 @@ test:
 ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
-  xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof test
+  xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof macro-clock-check eco-macro-clock-check \
+  compact-macro-clock-check fast-macro-clock-check enabled-cycles test
 
 # The base and the 1.2 GHz level are synthesized side by side, and each
 # layout starts once its netlist is there. The three layouts keep 8 threads
@@ -88,7 +96,8 @@ include tools/power.mk
 # own, with the TX DMA on the east edge and the after-ECO budgets. Each
 # compact-X target runs target X of the flow in the level's folder.
 COMPACT_DIR := build/compact
-COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets agreement agreement-flow
+COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets agreement agreement-flow \
+  macro-clock-check
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) LEVEL_FLOW=flow/bayamo_tbp_compact \
   PNR_SDC=constraints/func_compact.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_compact.toml \
   EARLY_OUT=build/signoff-early-compact FLOORPLAN_LEVEL=compact AGREEMENT_SIGNOFF=build/signoff-compact
@@ -116,6 +125,9 @@ eco-agreement eco-agreement-flow:
 	$(MAKE) --no-print-directory $(@:eco-%=%) AGREEMENT_DB=$(ECO_DIR)/final.odb AGREEMENT_SDC=$(ECO_SDC) \
 	  AGREEMENT_DIR=$(ECO_DIR)/agreement AGREEMENT_SIGNOFF=build/signoff-eco
 
+eco-macro-clock-check: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory macro-clock-check FLOW_DIR=$(ECO_DIR)
+
 eco-scan-sim: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan-sim-eco
 include tools/trial.mk
@@ -127,16 +139,19 @@ compact-top-trial: views-compact
 
 # The 1.2 GHz speed grade: the frozen RTL synthesized at the level's own
 # period and laid out in the base's outline with the base's pins, at its own
-# budgets and with the libraries that sign-off reads. Each fast-X target runs
-# target X of the flow in the level's folder.
+# budgets and with the libraries that sign-off reads. Its macros are asked
+# for 40 ps ahead of the registers, where 25 ps left 65 macro inputs short of
+# hold at the global route and 225 hold buffers on macro inputs against 156
+# in release 1.4. Each fast-X target runs target X of the flow in the level's
+# folder.
 FAST_DIR := build/fast
 FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets \
-  agreement agreement-flow
+  agreement agreement-flow macro-clock-check
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/bayamo_tbp_fast \
   SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc \
   PNR_SDC=constraints/func_fast.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_fast.toml \
   EARLY_OUT=build/signoff-early-fast FLOORPLAN_LEVEL=fast CLK_PERIOD_PS=833 AGREEMENT_SIGNOFF=build/signoff-fast \
-  LEVEL_ENV="FLOW_ECO_BUDGETS="
+  LEVEL_ENV="FLOW_ECO_BUDGETS= MACRO_CLOCK_AHEAD_PS=40"
 .PHONY: $(addprefix fast-,$(FAST_TARGETS)) fast-scan-sim fast-equivalence fast-top-trial
 
 $(addprefix fast-,$(FAST_TARGETS)):

@@ -93,9 +93,14 @@ estimate_parasitics -placement
 # Each macro's clock pin is asked for 25 ps ahead of the registers, which the
 # tree builds as skew on purpose. Behind its gate and buffer a macro balanced
 # with the registers would have little margin, and it came up to 7 ps after
-# them once its buffer was made strong.
+# them once its buffer was made strong. A level may ask for more
+# (MACRO_CLOCK_AHEAD_PS).
+set macro_clock_ahead 25
+if {[info exists ::env(MACRO_CLOCK_AHEAD_PS)]} {
+  set macro_clock_ahead $::env(MACRO_CLOCK_AHEAD_PS)
+}
 set macro_clock_pins [lmap inst $macros {get_pins [$inst getName]/clk}]
-set_clock_latency -25 $macro_clock_pins
+set_clock_latency -$macro_clock_ahead $macro_clock_pins
 
 # Inverters are kept out of the tree, so that every tree net has the clock's
 # own polarity. Leaves drive 32 pins at most, because the packed pin register
