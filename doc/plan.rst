@@ -700,6 +700,11 @@ and the 2.16 um margin. The frozen netlist needs 21,310 um2 for its cells
 largest core on the grid near 3:2 whose die stays within 32,000 um2 is
 213.408 x 142.56 um.
 
+The netlist of release 1.5, with the macros' clock gates, needs 12,029 um2 for
+its cells, 37 um2 less than the frozen netlist of the earlier releases, so the
+same outline starts at 69.9%. The release keeps every outline, and the
+floorplan check allows the compact level 69.5% to 72% from then on.
+
 ============================================ ============ ============
 Item                                         Base         Compact
 ============================================ ============ ============

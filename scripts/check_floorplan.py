@@ -37,7 +37,7 @@ DESCRIPTOR_STAGER_UM = 50.0
 LEVELS = {
     "base": {"utilization": (0.60, 0.64), "placed_max": 0.72, "die_max_um2": None,
              "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "dma_east_um": 25.0, "dma_rows_um": (75.0, 125.0)},
-    "compact": {"utilization": (0.70, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
+    "compact": {"utilization": (0.695, 0.72), "placed_max": 0.76, "die_max_um2": 32000.0,
                 "dma": ("right", (0.0, 0.5)), "dma_east_um": 20.0, "dma_rows_um": None},
     "fast": {"utilization": (0.61, 0.64), "placed_max": 0.72, "die_max_um2": None,
              "dma": ("top", (2.0 / 3.0 - 0.01, 1.0)), "dma_east_um": 25.0, "dma_rows_um": (75.0, 125.0),
