@@ -36,6 +36,19 @@ macro-clock-check: macro-clock
 	python3 scripts/macro_clock_table.py --self-test tests/cases/macro_clock_bad
 	python3 scripts/macro_clock_table.py $(notdir $(FLOW_DIR))=$(MACRO_CLOCK_DIR) --gated $(notdir $(FLOW_DIR))
 
+# Power of a sign-off run (POWER_RUN) by kind, group and unit, and each
+# macro's power against the clock edges at its pin. The scripts first fail on
+# their bad cases, which CI runs alone (power-self-test).
+POWER_RUN ?= build/signoff
+.PHONY: power-report power-self-test
+power-self-test:
+	python3 scripts/power_breakdown.py --self-test tests/cases/power_bad
+	python3 scripts/macro_power.py --self-test tests/cases/macro_power_bad
+
+power-report: power-self-test
+	python3 scripts/power_breakdown.py $(POWER_RUN) --config $(SIGNOFF_CONFIG)
+	python3 scripts/macro_power.py $(POWER_RUN)
+
 # Placed instances by class, on a layout that is already built. The files are
 # checked by hand, so that this target never starts a rerun of the flow.
 SIZE_DEF ?= $(FLOW_DIR)/final.def
@@ -56,7 +69,7 @@ ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
   xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof macro-clock-check eco-macro-clock-check \
-  compact-macro-clock-check fast-macro-clock-check enabled-cycles test
+  compact-macro-clock-check fast-macro-clock-check enabled-cycles power-self-test test
 
 # The base and the 1.2 GHz level are synthesized side by side, and each
 # layout starts once its netlist is there. The three layouts keep 8 threads
