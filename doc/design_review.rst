@@ -472,3 +472,96 @@ records and flow scripts read for facts.
      - ``scripts/check_eco.py --limits``, which first fails on the bad case
        in ``tests/cases/eco_bad`` (its limits allow 5 cells where the check
        computes 1). Passes.
+
+Power recovery review
+---------------------
+
+The specification's section Power (release 1.5) was reviewed before the
+release's layouts, with the memory wrappers, the clock gate, the macro and
+gate models, the clock step and the release 1.4 records read for facts. Rows
+39 to 41 cover the changes that the release made to the design and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The design's clock gate cannot drive a macro clock pin: ``ICGx1``
+       into the 25 fF pin gives about 240 ps of slew at TT, and some 80 ps of
+       delay at FF would clock the macros 30 ps behind the registers, a hold
+       shortfall on about 1,500 macro inputs.
+     - high
+     - The gate stays ``ICGx1`` in the RTL. The clock step places it beside
+       the macro's clock pin, drives the pin through a ``BUFx16f`` beside it
+       and asks the tree for the macro pin ahead of the registers.
+     - ``make macro-clock-check`` on every level (run record "Release 1.5:
+       power recovery by gated macro clocks"): every macro ahead of the
+       registers' mean at SS, FF and TT, at most 18.0 ps of slew at a macro
+       clock pin at TT, gate and buffer within 4 um of the pin. Passes.
+   * - 36
+     - "Nothing given away" judged on figures that any new layout moves, so
+       a correct release could miss release 1.4's hold or setup on noise.
+     - medium
+     - Setup, hold, slew and IR drop are held to the locked limits and the
+       flow's margins. Against release 1.4 only what the change touches is
+       compared, each with a tolerance.
+     - The record's before-and-after table of macro clock offsets, macro pin
+       slew, hold buffers on macro inputs and gating slack per level.
+       Passes.
+   * - 37
+     - The release 1.4 clock step moves each macro's leaf buffer up by its
+       pin ``A``, which a gate lacks, so the clock stage stops in every
+       level.
+     - medium
+     - A new clock step, tried on one level to the global route before all
+       levels are made again.
+     - Row 40 and the base's two trials in the run record. Passes.
+   * - 38
+     - The enabled-cycle counts have no source: every macro is clocked in
+       every cycle in release 1.4, and sign-off computes power for the
+       workload only.
+     - low
+     - Each macro's enabled cycles are counted from a dump of the unchanged
+       bench, in the workload and in the busiest test.
+     - ``make enabled-cycles`` (12 bench runs; the busiest is
+       ``+test=staging_race``) and the per-macro table of the run record.
+       Passes.
+   * - 39
+     - Change: each macro is clocked through a clock gate enabled by its
+       access enable, because sign-off's power report charged 70.9 mW of the
+       base's 144.3 mW to the macros' clock pins, every edge alike.
+     - high
+     - The gate follows the rule of the other gates (reset and ``scan_en``
+       open it). Reads, writes and the read-data select keep their
+       behaviour (specification, section Memories).
+     - The locked bench at RTL (sign-off's bench item and ``make xcheck``,
+       12 of 12 in four states), on every routed netlist (sign-off's
+       gatesim item), equivalence of every netlist with the RTL, the scan
+       shift simulation of every level, mutants and coverage. Passes.
+   * - 40
+     - Change: the clock step for gated macros. Moving each late gate up the
+       tree (first trial) clocked every macro ahead but loaded the upper
+       levels with long branches and spread the registers' arrivals by
+       about 20 ps more.
+     - medium
+     - The tree is asked for each macro pin 25 ps ahead of the registers
+       (40 ps in the 1.2 GHz level) and builds it as skew; moving a gate up
+       stays as the fallback.
+     - The trials and every level's clock figures in the run record;
+       ``make macro-clock-check``. Passes.
+   * - 41
+     - The flow read register paths through gates whose inputs share a net
+       (``OA332x1``, ``OA331x1``) up to 12 ps below sign-off: the router's
+       delay calculator adds a joint-switching term that sign-off's timer
+       does not.
+     - medium
+     - The term is off in every layout stage, the ECO and the agreement run
+       (``tools/router.tcl``).
+     - ``make agreement`` on the release 1.4 base with the term off:
+       register and macro setup within 0.4 ps of sign-off (run record).
+       Passes.
