@@ -40,6 +40,9 @@ GROUPS = [
 FLAT_ROWS = [
     ("Clock tree buffers (clkbuf_*)",
      lambda name, cell: name.startswith("clkbuf_") and cell.startswith(("BUF", "INV", "CKINV"))),
+    ("Macro clock buffers (*_clock_buffer)",
+     lambda name, cell: re.fullmatch(r"g_link\d_u_link_g_candidate\d_u_(image|desc)_clock_buffer", name)
+     and cell.startswith("BUF")),
     ("Synthesized logic, flat names (_N_)",
      lambda name, cell: re.fullmatch(r"_\d+_", name) and not cell.startswith(REGISTER_CELLS)),
     ("Top-level registers",
@@ -68,7 +71,7 @@ def group_of(name, cell):
         return "macros"
     if cell.startswith(PHYSICAL_CELLS):
         return "physical"
-    if cell.startswith("ICG") or name.startswith("clkbuf_"):
+    if cell.startswith("ICG") or name.startswith("clkbuf_") or name.endswith("_clock_buffer"):
         return "clock"
     if cell.startswith(REGISTER_CELLS):
         return "registers"
