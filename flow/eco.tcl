@@ -143,6 +143,26 @@ step_done "route of the moved paths"
 # sets its port delays as sign-off does. Release 1.3 timed them on the
 # router's own extraction, which sign-off read up to 7 ps lower at FF, and
 # repaired to 8 ps of hold and 15 ps of setup instead.
+# Hold repair may change every net of the paths that miss. The TX DMA input
+# skid registers take their data through a mux whose select path had some
+# 8 ps of setup slack, so repair could not delay the mux output (the
+# endpoint's net) and left their hold at 2.3 ps in the first ECO of release
+# 1.5. The data's own branch before the mux has room.
+proc hold_path_nets {paths} {
+  set nets {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 set setup_margin 5
 set hold_margin 6
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
@@ -171,7 +191,7 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   set early [dma_paths min $hold_margin]
   if {[llength $early]} {
-    keep_all_but {} [endpoint_nets $early]
+    keep_all_but {} [hold_path_nets $early]
     repair_timing -hold -hold_margin $hold_margin
     release_all
   }
