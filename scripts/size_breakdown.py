@@ -27,6 +27,9 @@ CLASSES = [
      and master.startswith("AND2x")),
     ("tree_buffer",
      lambda name, master, synth: synth is None and name.startswith("clkbuf_") and master.startswith("BUFx")),
+    ("macro_clock_buffer",
+     lambda name, master, synth: synth is None
+     and re.fullmatch(r"g_link\d_u_link_g_candidate\d_u_(image|desc)_clock_buffer", name) and master.startswith("BUFx")),
     ("clock_gate",
      lambda name, master, synth: synth is not None and master.startswith("ICGx")),
     ("input_buffer",
@@ -277,6 +280,7 @@ def print_breakdown(members, placed, changes, removed, summary_cells):
         ("Scan lockup latches", count["lockup"]),
         ("Scan output gates", count["scan_out"]),
         ("Clock tree buffers", count["tree_buffer"]),
+        ("Macro clock buffers", count["macro_clock_buffer"]),
         ("Clock gates (from synthesis)", count["clock_gate"]),
         ("Input port buffers", count["input_buffer"]),
         ("Output port buffers", count["output_buffer"]),
