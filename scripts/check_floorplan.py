@@ -494,7 +494,7 @@ def run(folder, flow_dir, platform, level):
     rules = LEVELS[level]
     low, high = rules["utilization"]
     if not low <= start <= high:
-        errors.append(f"utilization: {100 * start:.1f}% at the floorplan, not {100 * low:.0f}% to {100 * high:.0f}%")
+        errors.append(f"utilization: {100 * start:.1f}% at the floorplan, not {100 * low:g}% to {100 * high:g}%")
     if end > rules["placed_max"]:
         errors.append(f"utilization: {100 * end:.1f}% after placement")
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
