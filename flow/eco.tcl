@@ -168,11 +168,29 @@ set hold_margin 6
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
 # A round's routing can move a path that met before, as the third round of
 # the release 1.3 ECO did to a TX DMA output (+16.9 ps to -8.1 ps), so the
-# rounds go on while anything misses, five at most.
+# rounds go on while anything misses, five at most. Routing can also leave
+# violations where the repaired paths crowd the east pins (69 in the first
+# trial of the data-branch hold repair), so the nets of each violation are
+# routed again in the next round, which then repairs what that moved.
+proc destroy_violation_wires {} {
+  set report [open $::results/eco_route_drc_check.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  set destroyed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco wires: $destroyed nets of router violations to be routed again"
+}
+
 for {set round 1} {$round <= 5} {incr round} {
   set late [dma_paths max $setup_margin]
   set early [dma_paths min $hold_margin]
-  if {$round > 1 && ![llength $late] && ![llength $early]} {
+  if {$round > 1 && ![llength $late] && ![llength $early] && $::drc_count == 0} {
     break
   }
   set round_state [instance_states]
@@ -199,10 +217,15 @@ for {set round 1} {$round <= 5} {incr round} {
   set changed [changed_instances $round_state]
   place_moved_cells $changed {}
   destroy_changed_wires $changed {}
+  destroy_violation_wires
   global_route -end_incremental
   fill_and_route
   write_stage_summary eco_round$round [port_group_lines]
   step_done "repair round $round"
+}
+
+if {$::drc_count > 0} {
+  error "eco: $::drc_count router violations left"
 }
 
 write_db $results/final.odb
