@@ -565,3 +565,15 @@ gate models, the clock step and the release 1.4 records read for facts. Rows
      - ``make agreement`` on the release 1.4 base with the term off:
        register and macro setup within 0.4 ps of sign-off (run record).
        Passes.
+   * - 42
+     - Change: the ECO's hold repair could change only the nets at the
+       missing endpoints, and the TX DMA skid registers' mux output had no
+       setup room, so the first ECO of release 1.5 kept 2.3 ps of hold in
+       the flow. Opening the paths' data branches crowded the east pins and
+       left 69 router violations.
+     - medium
+     - Hold repair may change every net of the missing paths, each round
+       routes the nets of the last route's violations again, and an ECO
+       with violations left stops.
+     - ``make eco`` and the ECO revision's sign-off in the run record (r1
+       to r4). Passes.

@@ -94,11 +94,11 @@ periods. A master on a 550 MHz clock of its own could run on the other
 outputs one ``clk`` period after they launch, which uses up the whole budget.
 
 The block's registers sit behind its clock tree. The timing models carry that
-insertion delay as clock tree arcs: 172 to 236 ps at SS and 112 to 155 ps at
-FF from an ideal edge at the ``clk`` pin. The top's clock tree must allow for
-it. Timed against an ideal edge at the pin with no delay outside, the inputs
-would need up to 149 ps (SS) and 105 ps (FF) of hold from the top, which a
-balanced tree removes.
+insertion delay as clock tree arcs: 188 to 240 ps at SS and 116 to 161 ps at
+FF from an ideal edge at the ``clk`` pin (release 1.5). The top's clock tree
+must allow for it. Timed against an ideal edge at the pin with no delay
+outside, the inputs would need up to 165 ps (SS) and 108 ps (FF) of hold
+from the top (``axil_rready``), which a balanced tree removes.
 
 Resets
 ------
@@ -159,13 +159,13 @@ Every port in scan shift        clk      40% of    40% of
                                          5 ns      5 ns
 =============================== ======== ========= ==========
 
-The base of release 1.4 signs off at its budgets with setup slack +13.2 ps at
-SS, hold slack +8.1 ps at FF and the port registers within 17.1 ps of the
-mean. Its layout was made for the PHY's 65% from the start, because the ECO
+The base of release 1.5 signs off at its budgets with setup slack +19.2 ps at
+SS, hold slack +9.7 ps at FF and the port registers within 13.6 ps of the
+mean (sign-off, SS). Its layout was made for the PHY's 65% from the start, because the ECO
 can touch neither the PHY pins nor their registers, and it meets that budget
 too. The ECO revision signs off at its own budgets with setup slack
-+11.2 ps at SS, hold slack +6.4 ps at FF and the port registers within
-25.1 ps of the mean. Its worst paths at both corners are TX DMA inputs.
++6.5 ps at SS, hold slack +6.2 ps at FF and the port registers within
+15.3 ps of the mean. Its worst paths at both corners are TX DMA inputs.
 
 Scan
 ----
@@ -197,14 +197,22 @@ and each macro channel has a pair of 1.0 um straps of its own. The abstract
 blocks M1 to M9 over the whole die, so the top connects to the straps from
 above, through V9 from the Pad layer, and routes nothing across the block.
 
+The block draws 74.1 mW at SS in the functional workload (sign-off of release
+1.5, base and ECO revision alike; compact level 73.3 mW, 1.2 GHz level
+75.9 mW). Each memory macro is clocked only in the cycles of its own
+reads and writes, so the macros' clock pins draw 3.1 mW where they drew
+70.9 mW in release 1.4. Of the total, 48 mW is the specification's fixed
+power of the 24 macros (3.0 mW for each image memory and 1.0 mW for each
+descriptor memory), which is an estimate, since the macros have no layout.
+Sign-off counts the clock-pin energy of the kit's memory views on top of it.
+
 The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
-net at SS with the functional workload. Sign-off measured 1.98% (12.4 mV) in
-the base and 1.98% (12.4 mV) in the ECO revision. It holds every M9 strap at the
-ideal supply along its whole length, so the drop of the top's grid and bumps
-down to the straps adds to these figures.
-Where the chip as a whole is held to 3%, about 1.0% (6.5 mV) is left for the
-top. The macros' power is the specification's fixed figure (48 mW for the 24
-macros), so the drop is an estimate.
+net at SS with the functional workload. Sign-off measured 1.57% (9.9 mV) in
+the base and 1.60% in the ECO revision (release 1.4: 2.16% and 2.35%). It
+holds every M9 strap at the ideal supply along its whole length, so the drop
+of the top's grid and bumps down to the straps adds to these figures. Where
+the chip as a whole is held to 3%, about 1.4% is left for the top. The drop
+rests on the macros' estimated power, so it is an estimate too.
 
 Hand-off views
 --------------
@@ -326,39 +334,34 @@ block (``scripts/long_nets.py``, written to ``long_nets.txt`` in the trial's
 check folder), and fails if a PHY pin is among them. No PHY pin is in the
 class in any level. From release 1.4 every level keeps each input's buffer
 at its pin and holds the pin's net from repair. The pins left in the class,
-from the trials of release 1.4:
+from the trials of release 1.5:
 
 ============ ============================================ =============== ==========
 Level        Pins                                         Net inside      Model
 ============ ============================================ =============== ==========
 Base, ECO    none
-Compact      ``dma1_tdata[1]``, ``dma1_tdata[55]``,       20 to 30 um     5.1 to
-             ``dma2_tdata[43]``, ``dma0_tdata[41]``                       6.6 fF
-1.2 GHz      ``dma2_tdata[30]``                           22 um           5.2 fF
+Compact      none
+1.2 GHz      ``dma2_tkeep[4]``                            37 um           8.4 fF
 ============ ============================================ =============== ==========
 
-In the compact level the TX DMA pin registers fill a strip 11.2 um wide at
-the east edge, which keeps other cells out, so the buffers of those pins
-stand 14 to 16 um west of their pins, and the routes around that crowded
-edge make four of their nets a little over 5 fF. In the 1.2 GHz level the
-buffer of ``dma2_tdata[30]`` stands 21 um south of its pin in the north-east
-corner, where the TX DMA pins and pin registers crowd. The QM descriptor pins
-of links 1 and 2, which were in the class up to release 1.3 in the base, the
-ECO and the compact level, have left it. On the long-net pins the model was
-pessimistic for setup by up to 1.3 ps and optimistic for hold by up to
-1.3 ps in the trials, so a top should keep a few ps of hold margin on them
-or time them flat.
+In the 1.2 GHz level the net of ``dma2_tkeep[4]`` runs 37 um inside the
+block in the north-east corner, where the TX DMA pins and pin registers
+crowd. The
+compact level's four TX DMA pins of release 1.4 have left the class. On the
+long-net pin the model was pessimistic for setup by up to 1.2 ps and
+optimistic for hold by up to 1.3 ps in the trial, so a top should keep a few
+ps of hold margin on it or time it flat.
 
 =========================================== ============ ============ ============ ============
 Figure (SS; FF)                             Base         ECO          Compact      1.2 GHz
 =========================================== ============ ============ ============ ============
 Block pins connected, without access        211, 0       211, 0       211, 0       211, 0
 Slacks compared at each corner              418          418          418          418
-Inputs in the long-net class, all pins      0            0            4            1
-Sampled pins over 5 fF                      0            0            2            0
-Largest setup difference (ps)               -0.6; -0.5   -0.7; -0.6   -1.3; -1.1   -0.6; -0.5
-Largest hold difference (ps)                +0.3; +0.3   +0.2; +0.2   +1.3; +1.1   -0.3; +0.2
-Worst top hold slack (ps)                   52.8; 14.6   79.1; 11.0   64.4; 17.9   78.9; 9.5
+Inputs in the long-net class, all pins      0            0            0            1
+Sampled pins over 5 fF                      0            0            0            1
+Largest setup difference (ps)               -0.6; -0.5   -0.7; -0.6   -0.6; -0.5   -1.2; -1.1
+Largest hold difference (ps)                +0.3; -0.4   +0.2; -0.2   +0.5; +0.5   +1.3; +1.2
+Worst top hold slack (ps)                   42.0; -5.1   58.2; -2.0   76.0; 4.8    79.5; 1.6
 =========================================== ============ ============ ============ ============
 
 Without derates and uncertainty the outputs still agree within 0.5 ps, and
@@ -368,8 +371,13 @@ the block's own derate in their check arcs (section Hand-off views).
 Not covered: the top has no fillers, no power grid check beyond global
 connection and no DRC beyond the router's, one top SPEF serves both corners,
 and the pins without arcs (``scan_en``, ``scan_out``) are not sampled. The
-figures come from ``make top-trial`` on each level's views of release 1.4
-(2026-12-26).
+figures come from ``make top-trial`` on each level's views of release 1.5
+(2026-12-26). The trial's top is not repaired for its own hold: the block's
+clock insertion at FF rose by about 14 ps in release 1.5 (mean register
+arrival 149.5 ps against 135.3 ps), with the tree that builds the macros'
+early arrival as skew, so the base's trial reads -5.1 ps at ``axil_wdata[7]`` at FF with the
+model and flat alike, where release 1.4's read +14.6 ps. A top balanced to
+release 1.4's models must balance its tree again.
 
 Compact level
 -------------
@@ -406,9 +414,9 @@ Its budgets are the ECO revision's column of the table under Port budgets
 (PHY 65%, TX DMA 50%, QM 40%, AXI4-Lite 50% of ``clk_reg``), with the same
 drivers, loads and skew limit. Its supply pins are 26 M9 straps of each net
 the height of the core, made by the same grid script as the revisions'.
-The clock tree arcs of its models are 155 to 229 ps at SS and 101 to 144 ps
-at FF, and against an ideal edge at the pin its inputs would need up to 144 ps
-(SS) and 102 ps (FF) of hold from the top.
+The clock tree arcs of its models are 199 to 259 ps at SS and 125 to 161 ps
+at FF, and against an ideal edge at the pin its inputs would need up to 180 ps
+(SS) and 116 ps (FF) of hold from the top (``phy0_psdu_ready``).
 
 ``make views-compact`` builds its views into ``build/views/compact``, by the
 same steps and checks as the revisions' views, and ``make views`` builds all
@@ -449,19 +457,20 @@ What changed against the base:
   its own. Trigger to first PSDU beat is still 12 cycles.
 - Every input's buffer stands at its pin, so no input of its models is in
   the long-net class.
-- The clock tree arcs of its models are about 180 to 248 ps at SS and 114
-  to 157 ps at FF for a sharp edge at the ``clk`` pin, against the base's
-  172 to 236 ps and 112 to 155 ps, so a top that balances its tree to the
+- The clock tree arcs of its models are about 201 to 264 ps at SS and 124
+  to 173 ps at FF for a sharp edge at the ``clk`` pin, against the base's
+  188 to 240 ps and 116 to 161 ps, so a top that balances its tree to the
   base's models must balance it again.
 - The Liberty libraries are named ``bayamo_tbp_fast_ss`` and
   ``bayamo_tbp_fast_ff``. The cell is still ``bayamo_tbp``.
 
 ``make views-fast`` builds its views into ``build/views/fast``. Its 2,500
 slacks of 1,267 ports agreed with the block within 0.64 ps at SS and 0.52 ps
-at FF in release 1.2. In the top-level trial of release 1.4 at 0.833 ns the
-model and the flat top agreed within 0.6 ps on every sampled pin. The
-level's timing and IR drop are in the run record "Release 1.4: flow and
-sign-off agreement".
+at FF in release 1.2. In the top-level trial of release 1.5 at 0.833 ns the
+model and the flat top agreed within 1.3 ps on every sampled pin, the
+largest on the long-net pin ``dma2_tkeep[4]``. The level's timing, power and
+IR drop are in the run record "Release 1.5: power recovery by gated macro
+clocks".
 
 Figures and their runs
 ----------------------
@@ -469,6 +478,11 @@ Figures and their runs
 ================================================== =====================================
 Figures                                            Run
 ================================================== =====================================
+Release 1.5 timing, power, macro clocks and IR     Run record "Release 1.5: power
+drop of all four layouts                           recovery by gated macro clocks"
+Release 1.5 models, trial and long-net class       ``make views`` and ``make top-trial``
+                                                   for each layout on 2026-12-26, on
+                                                   the layouts of that record
 Release 1.4 timing, port skew and IR drop of all   Run record "Release 1.4: flow and
 four layouts, the flow's agreement with sign-off   sign-off agreement"
 Release 1.4 models, trial and long-net class       ``make views`` and ``make top-trial``

@@ -424,6 +424,44 @@ single register stage at 0.909 ns can afford. The routed hold slack at the
 fast corner and the number of hold buffers will show how much of this holds
 (estimate).
 
+Power
+-----
+
+Sign-off computes the block's power at SS from the functional workload
+(``+test=workload``), simulated on the routed netlist, and adds the
+specification's fixed power of each macro (3.0 mW for a 256x64 and 1.0 mW for
+a 32x46, 48 mW in all). That fixed figure is an estimate, since the macros
+have no layout. In release 1.4 every macro was clocked in every cycle, and
+the kit's memory views charge 1.345 pJ on each edge of the clock pin, enabled
+or not. The base then drew 144.3 mW:
+
+============================= ======== =======================================
+Group                         mW       What draws it
+============================= ======== =======================================
+Macros, clock pins            70.9     2.956 mW a macro, every cycle
+Macros, fixed                 48.0     The specification's estimate
+Macros, leakage and outputs   3.8
+Registers                     12.4     Mostly the clock pins of 16,152 flops
+Clock network                 5.6      844 tree buffers, 3.6 mW of it wires
+Combinational logic           3.5
+Total                         144.3
+============================= ======== =======================================
+
+A macro is enabled only while its candidate is staged or its winner is framed.
+Counted from dumps of the bench, the macros are enabled in 3.7% of the
+workload's cycles (7.2% for the image memories, 0.2% for the descriptor
+memories), and in 6.0% of the cycles of the busiest run
+(``+test=staging_race``). Each macro is therefore clocked through a gate of its
+own (section Memories), which leaves its clock pin about 0.1 mW in the
+workload. The estimate was 76 mW for the base (47% less), and 78 mW under
+the busiest run's enables.
+
+The next largest share is the registers' 12.4 mW. It is the clock pins of
+flops that see every edge whatever their data does: most flops are ungated
+and draw about 1 uW each, and the framers' 3,501 flops sit behind a gate that
+is enabled in 96% of the workload. Gating more of them is left for a later
+release.
+
 Floorplan
 ---------
 

@@ -34,6 +34,16 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-26 1.4 ECO         sign-off      +11.2    0      +6.4 (FF)  0        0         87,016
 2026-12-26 1.4 compact     sign-off      +36.7    0      +10.0 (FF) 0        0         87,068
 2026-12-26 1.4 1.2 GHz     sign-off      +6.9     0      +8.5 (FF)  0        0         87,514
+2026-12-26 1.5 base, t1    detailed      +22.1    0      +8.2 (FF)  0        not run   87,090
+2026-12-26 1.5 1.2 GHz, t1 detailed      +10.6    0      +9.3 (FF)  0        not run   88,803
+2026-12-26 1.5 base        sign-off      +19.2    0      +9.7 (FF)  0        0         86,670
+2026-12-26 1.5 compact     sign-off      +31.7    0      +8.8 (FF)  0        0         86,675
+2026-12-26 1.5 1.2 GHz, r1 detailed      +13.4    0      +7.4 (FF)  0        not run   88,208
+2026-12-26 1.5 1.2 GHz     sign-off      +10.8    0      +9.3 (FF)  0        0         88,330
+2026-12-26 1.5 ECO, r1     sign-off      +6.1     0      +2.1 (FF)  0        0         86,710
+2026-12-26 1.5 ECO, r2     detailed      +6.5     0      +6.5 (FF)  0        69 router 86,746
+2026-12-26 1.5 ECO, r3     detailed      +2.5     0      +6.5 (FF)  0        not run   86,746
+2026-12-26 1.5 ECO         sign-off      +6.5     0      +6.2 (FF)  0        0         86,752
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -53,7 +63,13 @@ but failed its top-level trial, and "ECO, first" failed sign-off on hold.
 The rows marked 1.4 are release 1.4's layouts with the flow that times the
 routed wires as sign-off does (2026-12-26-release-1.4.rst). Their r1 rounds
 met timing but left two base inputs in the long-net class, and the base's
-sign-off of r1 was stopped.
+sign-off of r1 was stopped. The rows marked 1.5 are release 1.5's layouts
+of the gated-macro RTL (2026-12-26-release-1.5.rst). The t1 rows are the
+first trial of the new clock step, which moved the macros' gates up the
+tree. The 1.2 GHz r1 asked the macros for 25 ps and put 225 hold buffers on
+macro inputs. The ECO's r1 signed off with 2.1 ps of hold, under the flow's
+6 ps; r2 met both margins but left 69 router violations, and r3 routed them
+again after its last repair and came back at 2.5 ps of setup.
 
 The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class

@@ -32,19 +32,19 @@ bayamo_tbp_compact,wire_length_um,748126
 bayamo_tbp_eco,bench_cycles,14295
 bayamo_tbp_eco,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_eco,bench_trigger_to_psdu_cycles,12
-bayamo_tbp_eco,cell_area_um2,12995.3
-bayamo_tbp_eco,changed_cells,872
+bayamo_tbp_eco,cell_area_um2,12998.8
+bayamo_tbp_eco,changed_cells,918
 bayamo_tbp_eco,core_area_um2,34357.5
 bayamo_tbp_eco,die_area_um2,36011
 bayamo_tbp_eco,excepted_endpoints,0
 bayamo_tbp_eco,exceptions,2
-bayamo_tbp_eco,hold_slack_ns,0.00205
+bayamo_tbp_eco,hold_slack_ns,0.006195
 bayamo_tbp_eco,period_ns,0.909
-bayamo_tbp_eco,power_mw,74.1374
-bayamo_tbp_eco,setup_slack_ns,0.006085
+bayamo_tbp_eco,power_mw,74.1474
+bayamo_tbp_eco,setup_slack_ns,0.006521
 bayamo_tbp_eco,synth_cells,76241
 bayamo_tbp_eco,timed_endpoints,68850
-bayamo_tbp_eco,wire_length_um,826191
+bayamo_tbp_eco,wire_length_um,826499
 bayamo_tbp_fast,bench_cycles,14295
 bayamo_tbp_fast,bench_psdu_beats_per_kcycle,1000
 bayamo_tbp_fast,bench_trigger_to_psdu_cycles,12
