@@ -43,12 +43,32 @@ Total                     144.28   144.35   143.60   152.30
 Each macro drew 2.956 mW of internal power (3.226 mW at 1.2 GHz), and its
 clock pin alone accounts for 99.99% of it: the run's Liberty gives pin ``clk``
 1.345 pJ on each edge, flat over slew, and the workload ran the clock at
-0.910 ns. The standard cells of the base by unit, in mW: clock tree buffers
-5.60, links 0 to 2 3.42, 3.18 and 3.12 (almost all registers, since
-synthesis left most logic with flat names), DMA interface 1.98, logic with
-flat names 2.49, repair buffers 0.56, counters 0.50, and the rest under 0.2
-each. The breakdown matches the estimate of the specification, so the plan
-went ahead as written.
+0.910 ns. The breakdown matches the estimate of the specification, so the
+plan went ahead as written. The standard cells of the base by unit, with
+release 1.5's base beside them (mW):
+
+===================================== ====== ======== ======== ========
+Unit                                  Cells  1.4      1.5      of which
+                                                               registers
+===================================== ====== ======== ======== ========
+Clock tree buffers                    844    5.60     5.82     --
+Link 0 (``g_link[0]``)                4,561  3.42     2.99     2.99
+Link 1                                4,561  3.18     2.84     2.83
+Link 2                                4,561  3.12     2.79     2.78
+Logic with flat names                 59,346 2.49     1.75     --
+DMA interface (``u_dma_if``)          1,692  1.98     1.98     1.98
+Repair buffers and inverters          6,270  0.56     0.52     --
+Counters                              480    0.50     0.51     0.51
+Report queues (``u_report``)          145    0.15     0.15     0.15
+Hold and port buffers                 3,286  0.32     0.32     --
+Register file, resets, scan and rest  1,208  0.18     0.16     0.08
+Macro clock buffers (new)             --     --       0.04     --
+Standard cells                        86,957 21.49    19.86    11.32
+===================================== ====== ======== ======== ========
+
+Synthesis left most logic with flat names, so the link rows are almost all
+registers and the logic of every unit is in the flat row. The cell counts
+are release 1.4's.
 
 Macro enables
 -------------
