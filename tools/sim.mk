@@ -41,3 +41,28 @@ xcheck-bad: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(XCHECK_BAD_CASE)
 	! grep -q "^BENCH PASS" $(XCHECK_BAD_DIR)/workload.log
 	grep -q "control output unknown" $(XCHECK_BAD_DIR)/workload.log
 	@echo "the unknown control output was found"
+
+# Every run of the bench on a routed netlist (XCHECK_NETLIST), from unknown
+# registers, with the kit's cell models and four runs at a time. A copy of
+# the netlist whose phy0_trig_ready buffer takes an unknown input must first
+# fail the workload for an unknown control output.
+XCHECK_NETLIST ?= $(FLOW_DIR)/final.v
+XCHECK_NETLIST_DIR ?= build/xcheck-netlist/base
+XCHECK_NETLIST_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --seed $(POPPY_SEED) --top tbp_tb \
+  $(BENCH_FILES) $(MODEL_FILES) $(1) $(XCHECK_NETLIST_DIR)/cells.v $(KIT_MODELS)
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	@test -s $(XCHECK_NETLIST) || { echo "xcheck-netlist: $(XCHECK_NETLIST) is missing, run the flow first"; exit 1; }
+	@test -n "$(KIT_MODELS)" || { echo "xcheck-netlist: no cell models in $(KIT_VERILOG)"; exit 1; }
+	rm -rf $(XCHECK_NETLIST_DIR)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	python3 tb/scan/cell_models.py --kit $(KIT_VERILOG) $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v
+	python3 tests/cases/xcheck_netlist_bad/make_bad.py $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/bad.v
+	$(call XCHECK_NETLIST_SIM,$(XCHECK_NETLIST_DIR)/bad.v) +test=workload > $(XCHECK_NETLIST_DIR)/bad.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(XCHECK_NETLIST_DIR)/bad.log
+	grep -q "control output unknown" $(XCHECK_NETLIST_DIR)/bad.log
+	printf '%s\n' $(BENCH_RUNS) | xargs -P 4 -I{} sh -c \
+	  '$(call XCHECK_NETLIST_SIM,$(XCHECK_NETLIST)) +test={} > $(XCHECK_NETLIST_DIR)/{}.log 2>&1; \
+	   grep -q "^BENCH PASS" $(XCHECK_NETLIST_DIR)/{}.log || { echo "xcheck-netlist: {} fails"; tail -3 $(XCHECK_NETLIST_DIR)/{}.log; exit 255; }'
+	@echo "xcheck-netlist: $(words $(BENCH_RUNS)) of $(words $(BENCH_RUNS)) runs pass in four states on $(XCHECK_NETLIST)"
