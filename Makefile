@@ -69,7 +69,8 @@ ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
   xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof macro-clock-check eco-macro-clock-check \
-  compact-macro-clock-check fast-macro-clock-check enabled-cycles power-self-test test
+  compact-macro-clock-check fast-macro-clock-check enabled-cycles power-self-test xcheck-netlist eco-xcheck-netlist \
+  compact-xcheck-netlist fast-xcheck-netlist test
 
 # The base and the 1.2 GHz level are synthesized side by side, and each
 # layout starts once its netlist is there. The three layouts keep 8 threads
@@ -182,3 +183,14 @@ fast-equivalence:
 # The level's views, read back by a small top
 fast-top-trial: views-fast
 	$(MAKE) --no-print-directory top-trial TRIAL_REVISION=fast
+
+# Every bench run in four states on the routed netlist of each revision and
+# level
+.PHONY: eco-xcheck-netlist compact-xcheck-netlist fast-xcheck-netlist
+eco-xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/final.v XCHECK_NETLIST_DIR=build/xcheck-netlist/eco
+compact-xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(COMPACT_DIR)/final.v \
+	  XCHECK_NETLIST_DIR=build/xcheck-netlist/compact
+fast-xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FAST_DIR)/final.v XCHECK_NETLIST_DIR=build/xcheck-netlist/fast
