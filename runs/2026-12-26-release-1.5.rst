@@ -360,8 +360,11 @@ framer gate held open) did not return. The survivors are 15 (a status
 counter that wraps, proved to saturate by ``make counter-proof``) and 108,
 which is release 1.4's survivor 107 under a new number (the Preferred AC
 level loaded in every cycle, argued in the release 1.4 record). Gate-level
-simulation passed all 24 runs on every routed netlist, and the scan shift
-simulation passed on every level.
+simulation (sign-off's gatesim item) passed all 24 runs on every routed
+netlist, the scan shift simulation passed on every level, and ``make
+xcheck-netlist`` and its level forms ran all 12 bench runs in four states on
+each of the four routed netlists (12 of 12 each, after the netlist with an
+unknown ``phy0_trig_ready`` input failed the workload).
 
 What failed or went unchecked
 -----------------------------
