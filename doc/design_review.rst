@@ -541,7 +541,8 @@ gate models, the clock step and the release 1.4 records read for facts. Rows
        behaviour (specification, section Memories).
      - The locked bench at RTL (sign-off's bench item and ``make xcheck``,
        12 of 12 in four states), on every routed netlist (sign-off's
-       gatesim item), equivalence of every netlist with the RTL, the scan
+       gatesim item, and ``make xcheck-netlist`` in four states),
+       equivalence of every netlist with the RTL, the scan
        shift simulation of every level, mutants and coverage. Passes.
    * - 40
      - Change: the clock step for gated macros. Moving each late gate up the
