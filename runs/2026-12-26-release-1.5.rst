@@ -109,9 +109,10 @@ Memories). Before any layout:
 
 - sign-off's bench item passed on the new RTL (15 of 15 items), and
   ``make xcheck`` passed all 12 runs in four states;
-- the synthesized netlists (0.909 ns: 76,265 cells, 41 clock gates;
-  0.833 ns: 77,362 cells) were proved equal to the RTL, the first with
-  24 macros compared at their pins.
+- the netlist synthesized at 0.909 ns (76,265 cells, 41 clock gates) was
+  proved equal to the RTL, with the 24 macros compared at their pins. The
+  one at 0.833 ns (77,362 cells) was proved through its routed netlist
+  (``make fast-equivalence``), as every routed netlist was.
 
 The clock step
 --------------
@@ -126,8 +127,8 @@ First trial, gates moved up the tree. With the tree balanced as usual, every
 macro came 13 to 23 ps behind the registers' mean at SS (5 to 16 ps at FF),
 one gate and one buffer behind them. Moving each late gate up one tree level
 at a time took four rounds and three trunk buffers replaced by ``BUFx16f``,
-and it clocked every macro ahead on the routed base (SS -42.3 to -5.0 ps). But the moved gates loaded the upper
-levels with long branches: the registers' arrivals spread over 77 ps at SS
+and it clocked every macro ahead on the routed base (SS -42.3 to -5.0 ps).
+But the moved gates loaded the upper levels with long branches: the registers' arrivals spread over 77 ps at SS
 after the tree (release 1.4: 48 ps), the tree's hold TNS at FF was -7.2 ns
 (release 1.4: -1.6 ns), and the routed base had 170 hold buffers on macro
 inputs and 2,537 in all.
@@ -166,8 +167,9 @@ Layouts
 -------
 
 Base. One layout with the second trial's step. Global route: setup -25.3 ps
-(TNS -58 ps) on solver paths, hold -33.0 ps at FF (TNS -3.7 ns), no
-overflow. Routed: +19.2 ps setup, +8.9 ps hold at FF, 86,670 cells, no router
+(TNS -58 ps) on solver paths, hold -33.0 ps at FF (TNS -3.7 ns), an overflow
+of 4 tracks on 4 gcell edges after the router's passes (compact level 2,
+1.2 GHz level 3), which detailed routing absorbed. Routed: +19.2 ps setup, +8.9 ps hold at FF, 86,670 cells, no router
 violation. The registers spread over 40 ps at SS.
 
 Compact level. One layout: global route setup -31.9 ps (TNS -487 ps), routed
