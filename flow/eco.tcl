@@ -135,14 +135,11 @@ step_done "route of the moved paths"
 
 # Repair rounds on the extracted wires. Each kind of repair may change only
 # what it needs: slew and load on the nets of the moved cells (first round),
-# setup on the logic of the TX DMA paths that miss, and hold on the nets into
-# the endpoints that miss. Setup repair mends the hold that it costs as it
+# setup on the logic of the TX DMA paths that miss, and hold on the nets of
+# the hold paths that miss. Setup repair mends the hold that it costs as it
 # goes, so the nets into every TX DMA endpoint are open to it too. Registers
 # and the clock network are never open to repair.
-# The rounds keep the routed stage's margins, since the flow extracts and
-# sets its port delays as sign-off does. Release 1.3 timed them on the
-# router's own extraction, which sign-off read up to 7 ps lower at FF, and
-# repaired to 8 ps of hold and 15 ps of setup instead.
+
 # Hold repair may change every net of the paths that miss. The TX DMA input
 # skid registers take their data through a mux whose select path had some
 # 8 ps of setup slack, so repair could not delay the mux output (the
@@ -163,6 +160,10 @@ proc hold_path_nets {paths} {
   return [dict values $nets]
 }
 
+# The rounds keep the routed stage's margins, since the flow extracts and
+# sets its port delays as sign-off does. Release 1.3 timed them on the
+# router's own extraction, which sign-off read up to 7 ps lower at FF, and
+# repaired to 8 ps of hold and 15 ps of setup instead.
 set setup_margin 5
 set hold_margin 6
 set dma_nets [lmap bterm $dma_bterms {$bterm getNet}]
