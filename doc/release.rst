@@ -1,6 +1,93 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 gates each memory macro's clock by its own access. Sign-off had
+put the base at 144.3 mW in the functional workload, 70.9 mW of it in the
+macros' clock pins, which the kit's memory views charge on every edge
+whether the macro is enabled or not, while the macros are enabled in about
+4% of the workload's cycles. Each memory wrapper now clocks its macro
+through an ``ICGx1`` enabled by the macro's ``ce_in``, the clock tree step
+places the gate and a strong buffer beside the macro's clock pin and asks
+the tree for the macros ahead of the registers, and all four layouts were
+made again from the new RTL (run record "Release 1.5: power recovery by
+gated macro clocks"). Release 1.5 is commit da4c45d of the main
+branch. All four configurations passed ``signoff run --release`` on it, in a
+clean checkout that ran ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release``
+under ``env -i`` with an empty ``HOME`` in 124 minutes on
+2026-12-26 (sign-off version 1.6d, 8 cores a run):
+
+==================================== ========== ============ =========
+Configuration                        Run on     Verdict      Checks
+==================================== ========== ============ =========
+``signoff/bayamo_tbp.toml``          da4c45d    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_eco.toml``      da4c45d    SIGNOFF PASS 30 passed
+``signoff/bayamo_tbp_compact.toml``  da4c45d    SIGNOFF PASS 29 passed
+``signoff/bayamo_tbp_fast.toml``     da4c45d    SIGNOFF PASS 29 passed
+==================================== ========== ============ =========
+
+The record check of each run passed, and each routed DEF that the checkout
+rebuilt had the SHA-256 of its recorded sign-off below. Those sign-offs ran
+with ``--record`` on the same layouts, the base, compact and 1.2 GHz levels
+on commit f290068 and the ECO revision on fb7c236, whose layout scripts are
+those of da4c45d. ``make views`` and ``make top-trial`` of every level
+passed on the same four layouts (byte-identical DEFs) in the development
+build; the release checkout's own views run was still going when these
+notes were written. CI from a clean clone with an empty ``HOME`` passed on
+da4c45d in 2,943 s and on 858a14f in 2,974 s, both beside the release run.
+The later commits change records, documents, the four-state runs on the
+netlists (a new check in CI) and comments of the ECO script, after which a
+rebuild gave the same ECO DEF. Release 1.4's commit was not rebuilt in this
+release; no file it builds from changed there.
+
+============================ ========== ========= ======== ====================================================================
+Configuration                Setup, SS  Hold, FF  Power    SHA-256 of the signed-off routed DEF
+============================ ========== ========= ======== ====================================================================
+``bayamo_tbp``               +19.2 ps   +9.7 ps   74.1 mW  ``0a4890e970176897cf9edf3ee2529ea86b59d3057fff0991219712aaae389f63``
+``bayamo_tbp_eco``           +6.5 ps    +6.2 ps   74.1 mW  ``4029a04ecc290b55547afb2923c4c1461d5dab938b06ec15f7a35f323cf20802``
+``bayamo_tbp_compact``       +31.7 ps   +8.8 ps   73.3 mW  ``d259008a1e8968bc51731ce67c2671669de1a1151ac843a5d9c6e85bc32ff6c5``
+``bayamo_tbp_fast``          +10.8 ps   +9.3 ps   75.9 mW  ``35b79cee7f4daa8e27b7085c1c9a75fb0a0401395906a4d17e13ba871fabdce2``
+============================ ========== ========= ======== ====================================================================
+
+What changed since release 1.4:
+
+- Each macro is clocked only in the cycles of its reads and writes, in the
+  cycles of a core reset and in scan shift. Reads, writes and the read-data
+  select behave as before (specification, section Memories). The power fell
+  by 49% to 51% in every level, against the 25% asked for. The RTL of
+  release 1.5 is the frozen RTL of every level and of the ECO revision, and
+  the bench is the released one, unchanged.
+- The clock tree step places each macro's clock gate beside the macro's
+  clock pin, drives the pin through a ``BUFx16f`` beside it and asks the tree
+  for each macro pin 25 ps ahead of the registers (40 ps in the 1.2 GHz
+  level). Every macro is clocked ahead of the registers' mean at SS, FF and
+  TT, with at most 18 ps of slew at its pin at TT.
+- The router's timer no longer adds a joint-switching term where one net
+  drives several inputs of a gate, which sign-off's timer does not have. That
+  closed the flow's 12 ps reading below sign-off on register paths through
+  such gates.
+- The ECO's hold repair may change every net of the TX DMA hold paths that
+  miss, and its rounds route the nets of any router violation again. It
+  changed 907 cells (918 in sign-off) of its bound of 1,733 (2% of the new
+  base's 86,670). An ECO with router violations left now stops.
+- The compact level keeps its outline and starts at 69.9%, as the new
+  netlist is 37 um2 smaller. The floorplan check allows 69.5% to 72%.
+- ``make power-report``, ``make enabled-cycles`` and ``make macro-clock-check``
+  measure the power, the macros' enables and the macro clocks, and ``make
+  xcheck-netlist`` runs the bench in four states on each routed netlist.
+
+Weaknesses that stand:
+
+- Survivors 15 and 108 (release 1.4's 107) of sign-off's mutant draw.
+- One TX DMA pin of the 1.2 GHz level in the models' long-net class
+  (integration notes).
+- The registers' clock pins are the largest share of the power after the
+  macros' fixed figure, and are left for a later release.
+- Everything listed under release 1.4 below except the multi-input cells'
+  timer difference and the long-net pins that have left the class.
+
 Release 1.4
 -----------
 
