@@ -40,7 +40,7 @@ da4c45d in 2,943 s and on 858a14f in 2,974 s, both beside the release run.
 The later commits change records, documents, the four-state runs on the
 netlists (a new check in CI) and comments of the ECO script, after which a
 rebuild gave the same ECO DEF. Release 1.4's commit was not rebuilt in this
-release; no file it builds from changed there.
+release.
 
 ============================ ========== ========= ======== ====================================================================
 Configuration                Setup, SS  Hold, FF  Power    SHA-256 of the signed-off routed DEF
