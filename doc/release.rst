@@ -32,10 +32,8 @@ The record check of each run passed, and each routed DEF that the checkout
 rebuilt had the SHA-256 of its recorded sign-off below. Those sign-offs ran
 with ``--record`` on the same layouts, the base, compact and 1.2 GHz levels
 on commit f290068 and the ECO revision on fb7c236, whose layout scripts are
-those of da4c45d. ``make views`` and ``make top-trial`` of every level
-passed on the same four layouts (byte-identical DEFs) in the development
-build; the release checkout's own views run was still going when these
-notes were written. CI from a clean clone with an empty ``HOME`` passed on
+those of da4c45d. ``make views`` and ``make top-trial`` of every level then
+passed in that checkout. CI from a clean clone with an empty ``HOME`` passed on
 da4c45d in 2,943 s and on 858a14f in 2,974 s, both beside the release run.
 The later commits change records, documents, the four-state runs on the
 netlists (a new check in CI) and comments of the ECO script, after which a
