@@ -265,15 +265,22 @@ Offset  Name           Access Reset         Fields
                                             being framed), bits 11:8 reporting
                                             (one per AC, emptied and waiting
                                             for its report to be accepted),
-                                            bit 12 framer busy, bits 15:13 reports
-                                            queued (0 to 4)
+                                            bit 12 framer busy (see below),
+                                            bits 15:13 reports queued (0 to 4)
 0x08    ENTRY_COUNT    RO     0             Complete entries of AC a in bits
                                             8a+5 to 8a
 0x0C    LAST_BUDGET    RO     0             Bits 23:0: budget of the last trigger
 0x10    PPDU_COUNT     RO     0             PPDUs whose report was queued
 0x14    QM_ERRORS      RO     0             Descriptors dropped
-0x18    DMA_ERRORS     RO     0             Stream beats that arrived with no
-                                            read of their kind outstanding
+0x18    DMA_ERRORS     RO     0             Stray beats, which the pins took
+                                            with no read of their kind
+                                            outstanding (see Where requests
+                                            meet). A stray counts when the
+                                            link takes it, at the second edge
+                                            after the pins do, or later while
+                                            tail beats ahead of it wait for
+                                            the framer, up to hundreds of
+                                            cycles.
 0x1C    UNDERRUNS      RO     0             PPDUs with ``underrun`` set
 0x20    TRIGGER_ERRORS RO     0             Triggers with ``trigger_error`` set
 ======= ============== ====== ============= ====================================
@@ -283,6 +290,14 @@ cleared by ``rst_n`` and by CTRL bit 0. A register write (SCRATCH, CTRL or
 LINK_CFG) affects the whole word that its strobes select in one register clock
 cycle. Writes to bytes of a register whose strobe is low leave those bytes
 unchanged.
+
+Framer busy (LINK_STATUS bit 12) is set from cycle 7 of a trigger, with cycles
+numbered as in the plan (section Pipeline and latency). It clears at the
+second edge after the framer has passed the PPDU's last beat to the PSDU pin
+register and the link has taken the last beat of the PPDU's tail reads,
+whichever comes later. The last PSDU beats can still wait in the pin register
+for the PHY then. After a trigger with a budget of zero it is set in cycles 7
+to 11.
 
 Where requests meet
 -------------------
@@ -315,6 +330,11 @@ Staging and tail beats on one link's stream     Any interleaving at beat level i
 Beat of a staging read whose candidate was      Accepted and dropped through its ``tlast``,
 locked after the command was sent               also after the candidate reopens.
 Beat with no read of its kind outstanding       Accepted, dropped and counted in DMA_ERRORS.
+                                                A read is outstanding from the edge at which
+                                                the pins take its command until the edge at
+                                                which they take its ``tlast`` beat. A beat
+                                                taken at the same edge as the command of its
+                                                kind belongs to that read.
 Staging and tail commands ready on one link     The tail command goes first.
 Trigger and descriptor for one candidate in     The trigger is judged on the entries complete
 the same cycle                                  in cycle 5. A descriptor for the winner's AC

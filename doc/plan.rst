@@ -98,9 +98,23 @@ writes the words of subframe ``k`` that lie below word 512:
 
 An entry is complete once all its words below word 512 are written. An entry
 with no MPDU bytes below byte 2048 needs no staging read, and it counts as
-complete from the third cycle after the stager takes it. A candidate counts
-its complete entries, and entries complete in order. Only complete entries
-take part in the fit.
+complete from the third cycle after the stager takes it. Any other entry counts
+as complete from the third cycle after the pins take the last beat of its last
+staging read, or from the fourth when that beat carries two words that fall in
+two image lines. A candidate counts its complete entries, and entries complete
+in order. Only complete entries take part in the fit.
+
+The stream from the DMA is in order. Staging beats that the pins take behind
+tail beats of a PPDU therefore wait in the stream registers until the framer
+has room for those tail beats. Its queue holds only the first few, and it takes
+tail words from PSDU beat 256 on, later while the PHY stalls. The entry, and
+the stager with every descriptor behind it, can then wait hundreds of cycles.
+For example, a staging read whose last beat the pins take in cycle 61 of a
+trigger, behind tail beats that the framer has no room for, completes its
+entry in cycle 271. Both delays matter to the QM, because a trigger's fit
+sees only the entries complete in cycle 5, and a descriptor that waits for the
+stager holds back the reports of its AC (interface document, section
+Descriptors around a trigger).
 
 The stager issues no staging read from a trigger's acceptance until the framer
 has issued the last tail command of that PPDU, or has found that it needs
@@ -215,27 +229,40 @@ ones of the PPDU. Because the AC stays closed until the report is taken, no
 later MPDU can be staged ahead of those. The other three candidates keep their
 entries.
 
-A report is queued when the PHY accepts the last PSDU beat at the pins, or at the trigger
-when ``B = 0``. Each link has room for four reports, counted until the QM has
-taken each one at the pins, and a trigger is taken only while there is room,
-so a report is never lost. While all four places are in use the link's
-trigger ready stays low. The QM needs no bound on how long it stalls
-reports, but every cycle that it stalls can delay a trigger, which the access
-point then sees as a missed response.
+A candidate is emptied only at the end of a PPDU that it wins, or by
+``rst_n``. It can win only when its first entry fits the budget, so a first
+entry that no trigger's budget fits holds its AC, with every entry behind it,
+until a trigger's budget does.
+
+A report is queued at the edge after the PHY takes the last PSDU beat at the
+pins. When ``B = 0`` there is no beat, and the report is queued at the ninth
+edge after the trigger and is in the queue in cycle 10. Each link has room for
+four reports, counted until the QM has taken each one at the pins, and a
+trigger is taken only while there is room, so a report is never lost. While
+all four places are in use the link's trigger ready stays low. The QM needs no
+bound on how long it stalls reports, but every cycle that it stalls can delay
+a trigger, which the access point then sees as a missed response.
 
 A trigger is accepted only while the link's framer is idle and its report
 queue has room. ``phyn_trig_ready`` falls in the cycle after a trigger is
-accepted and rises again after the PPDU's last beat has been accepted and all
-its tail reads have ended.
+accepted and rises again at the second edge after the PHY takes the PPDU's
+last beat. Where the PPDU's tail reads end later, which only happens after an
+underrun, it rises at the fifth edge after the pins take their last beat
+instead. After a trigger with ``B = 0`` it is high again in cycle 13.
 
 Pipeline and latency
 --------------------
 
-The cycle count starts at 0 when the trigger is accepted at the input pins. The
-first PSDU beat must be valid at the output pins by cycle 16. Each step is
+Cycles are numbered from the rising edge of ``clk`` at which the pins accept
+the trigger. Cycle ``k`` ends with the ``k``-th rising edge after that one, and
+a value given for cycle ``k`` is at the pins or in its register before that
+edge. A transfer in cycle ``k`` therefore takes place at that edge, and the
+trigger itself is accepted at the edge that ends cycle 0. Each step below is
 listed in the cycle in which a register holds its result. The solver, for
 example, compares ``B`` with the prefix sums in cycle 5, and its fit vectors
-are in their register in cycle 6.
+are in their register in cycle 6. The first PSDU beat is valid at the pins in
+cycle 12, and the PHY can take it at the twelfth edge. It must be valid there
+by cycle 16.
 
 ====== ==================================================================
 Cycle  Step
