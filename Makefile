@@ -2,8 +2,8 @@
 
 SHELL := /bin/bash
 
-.PHONY: all check-floorplan check-targets size-breakdown own-checks eco-targets eco-scan-sim eco-own-checks \
-  compact-own-checks fast-own-checks signoff test ci
+.PHONY: all check-floorplan check-targets check-routed routed-self-test size-breakdown own-checks eco-targets \
+  eco-check-routed eco-scan-sim eco-own-checks compact-own-checks fast-own-checks signoff test ci
 all: place
 
 SIGNOFF_CORES ?=
@@ -28,6 +28,19 @@ CLK_PERIOD_PS ?= 909
 check-targets: $(FLOW_DIR)/route.odb
 	python3 scripts/check_targets.py --self-test tests/cases/targets_bad
 	python3 scripts/check_targets.py $(FLOW_DIR) --clk-period-ps $(CLK_PERIOD_PS)
+
+# Setup and hold WNS at both corners and the router's violations of a routed
+# level, from its summary. The summary is read where it lies, so that these
+# targets never start a rerun of the flow or the ECO. A miss may stand in
+# signoff/pending under the key routed_ITEM_NAME, where ITEM is setup_slow,
+# setup_fast, hold_slow, hold_fast, violations or antenna and NAME is the
+# level's configuration (routed_hold_fast_bayamo_tbp_eco, for example).
+ROUTED_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+routed-self-test:
+	python3 scripts/check_routed.py --self-test tests/cases/routed_bad
+
+check-routed: routed-self-test
+	python3 scripts/check_routed.py $(FLOW_DIR)/route_summary.txt --name $(ROUTED_NAME)
 
 # Macro clocks of a routed level against the rules of their gates: every
 # macro ahead of the registers' mean at SS and FF, at most 60 ps of slew at TT
@@ -64,8 +77,10 @@ test:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Steps run in this order under a plain make, the ECO on the routed base
-# included. Each later flow stage comes before check-floorplan.
-ci: layouts eco eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
+# included. The slack and router checks of the four layouts follow the
+# layouts and the ECO. Each later flow stage comes before check-floorplan.
+ci: layouts eco routed-self-test check-routed eco-check-routed compact-check-routed fast-check-routed \
+  eco-check eco-equivalence check-floorplan check-targets compact-check-floorplan compact-check-targets \
   fast-check-floorplan fast-check-targets scan-sim scan-sim-bad compact-scan-sim fast-scan-sim \
   early compact-early fast-early equivalence equivalence-bad compact-equivalence fast-equivalence \
   xcheck xcheck-bad compact-top-trial fast-top-trial counter-proof macro-clock-check eco-macro-clock-check \
@@ -86,10 +101,10 @@ compact-gds: $(SYNTH_NETLIST)
 
 # The project's own checks, then the whole sign-off of each revision and of
 # the compact and 1.2 GHz levels on their merged GDS
-own-checks: check-floorplan check-targets scan-sim scan-sim-bad xcheck xcheck-bad
-eco-own-checks: eco-check eco-targets eco-scan-sim
-compact-own-checks: compact-check-floorplan compact-check-targets compact-scan-sim
-fast-own-checks: fast-check-floorplan fast-check-targets fast-scan-sim
+own-checks: check-floorplan check-targets check-routed scan-sim scan-sim-bad xcheck xcheck-bad
+eco-own-checks: eco-check eco-targets eco-check-routed eco-scan-sim
+compact-own-checks: compact-check-floorplan compact-check-targets compact-check-routed compact-scan-sim
+fast-own-checks: fast-check-floorplan fast-check-targets fast-check-routed fast-scan-sim
 signoff: own-checks gds eco-own-checks eco-gds compact-gds compact-own-checks fast-gds fast-own-checks
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff
 	signoff run signoff/bayamo_tbp_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff-eco
@@ -110,8 +125,8 @@ include tools/power.mk
 # own, with the TX DMA on the east edge and the after-ECO budgets. Each
 # compact-X target runs target X of the flow in the level's folder.
 COMPACT_DIR := build/compact
-COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets agreement agreement-flow \
-  macro-clock-check
+COMPACT_TARGETS := floorplan place cts route gds early check-floorplan check-targets check-routed agreement \
+  agreement-flow macro-clock-check
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) LEVEL_FLOW=flow/bayamo_tbp_compact \
   PNR_SDC=constraints/func_compact.sdc PLACE_DENSITY=0.68 SIGNOFF_CONFIG=signoff/bayamo_tbp_compact.toml \
   EARLY_OUT=build/signoff-early-compact FLOORPLAN_LEVEL=compact AGREEMENT_SIGNOFF=build/signoff-compact
@@ -132,6 +147,9 @@ compact-equivalence: $(COMPACT_DIR)/route.v
 eco-targets: $(ECO_DIR)/final.odb
 	ln -sf final.v $(ECO_DIR)/eco.v
 	python3 scripts/check_targets.py $(ECO_DIR) --stage eco
+
+eco-check-routed: routed-self-test
+	python3 scripts/check_routed.py $(ECO_DIR)/eco_summary.txt --name bayamo_tbp_eco
 
 # The flow's timing of the ECO revision beside sign-off's
 .PHONY: eco-agreement eco-agreement-flow
@@ -159,7 +177,7 @@ compact-top-trial: views-compact
 # in release 1.4. Each fast-X target runs target X of the flow in the level's
 # folder.
 FAST_DIR := build/fast
-FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets \
+FAST_TARGETS := synth synth-timing floorplan place cts route gds early check-floorplan check-targets check-routed \
   agreement agreement-flow macro-clock-check
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) LEVEL_FLOW=flow/bayamo_tbp_fast \
   SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/func_fast.sdc \

@@ -77,8 +77,9 @@ proc write_stage_summary {stage {extra {}}} {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
   set lines [list \
-    [format "%s: setup at slow WNS %.1f ps, TNS %.1f ps" $stage \
-      [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]] \
+    [format "%s: setup at slow WNS %.1f ps, TNS %.1f ps, at fast WNS %.1f ps, TNS %.1f ps" $stage \
+      [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+      [sta::worst_slack -max -scene fast] [sta::total_negative_slack -max -scene fast]] \
     [format "%s: hold at slow WNS %.1f ps, TNS %.1f ps, at fast WNS %.1f ps, TNS %.1f ps" $stage \
       [sta::worst_slack -min -scene slow] [sta::total_negative_slack -min -scene slow] \
       [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]] \
