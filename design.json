@@ -8,6 +8,7 @@
     "rtl/tbp_clock_reset.sv",
     "rtl/tbp_counters.sv",
     "rtl/tbp_dma_if.sv",
+    "rtl/tbp_dma_reads.sv",
     "rtl/tbp_framer.sv",
     "rtl/tbp_framer_image.sv",
     "rtl/tbp_link.sv",

@@ -131,9 +131,11 @@ and the counters read zero while it lasts. A register reset alone leaves the
 core working, and the core sees LINK_CFG at its reset value from then on.
 
 The TX DMA channel and the QM state that serve the block must share its core
-reset. On a core reset the block forgets its outstanding DMA reads, and a late
-beat of one of them would be taken as data of the next read of its kind, so
-the DMA channel must discard those reads with the same reset. The QM must
+reset. On a core reset the block forgets its outstanding DMA reads. A late
+beat of one of them is dropped as a stray while no read of its kind is
+outstanding, but once the pins have taken the next command of its kind it is
+taken as data of that read, so the DMA channel must discard those reads with
+the same reset. The QM must
 treat every descriptor that has no report as not staged and offer it again
 after the reset, as it does after a report (interface document, section
 Resets).

@@ -34,7 +34,9 @@ framer       link   Reads the winner's image, fetches the bytes past 2 KB, fixes
                     last delimiter, pads with EOF padding and sends the PSDU
 regs         shared AXI4-Lite slave and register file on the register clock
 report       shared One report queue of four per link and a round-robin arbiter
-dma_if       shared DMA pin registers and the register stage behind them
+dma_if       shared DMA pin registers, the register stage behind them, and each
+                    link's count of reads outstanding at the pins, against which
+                    every stream beat is judged
 ============ ====== ==============================================================
 
 A-MPDU image
@@ -64,16 +66,26 @@ Bits   Field
 ====== ================================================================
 0      EOF
 1      Reserved, 0
-15:2   MPDU length
+3:2    MPDU length, bits 13:12
+15:4   MPDU length, bits 11:0
 23:16  CRC
 31:24  Signature 0x4E
 ====== ================================================================
 
-The CRC is the 802.11 delimiter CRC-8 (x^8 + x^2 + x + 1) over bits 15:0,
-computed as follows. Start with ``c = 0xFF``. For each bit ``b`` of ``D``
-from bit 0 to bit 15, let ``f = c[7] xor b``, shift ``c`` left by one, and if
-``f`` is 1, XOR ``c`` with 0x07. The CRC is the complement of ``c``. For
-example, the EOF padding delimiter (EOF 1, length 0) is 0x4E9E_0001.
+This is the delimiter of a VHT or HE PPDU in IEEE Std 802.11 (subclause
+"A-MPDU format"). The twelve low bits of the length stand where the HT
+delimiter keeps its length, and the two high bits follow the EOF and reserved
+bits.
+
+The CRC is the 802.11 delimiter CRC-8 (x^8 + x^2 + x + 1) over bits 15:0, the
+HT-SIG CRC of IEEE Std 802.11 (subclause "CRC calculation for HT-SIG"). Start
+with ``c = 0xFF``. For each bit ``b`` of ``D`` from bit 0 to bit 15, let
+``f = c[7] xor b``, shift ``c`` left by one, and if ``f`` is 1, XOR ``c`` with
+0x07. The CRC field is the complement of ``c`` in reverse bit order, with
+``c[7]`` in bit 16 and ``c[0]`` in bit 23, because ``c[7]`` is sent first. For
+example, the EOF padding delimiter (EOF 1, length 0) is 0x4E79_0001, the
+delimiter with EOF 0 and length 0 is 0x4E14_0000, and an MPDU of 7,939 bytes
+(0x1F03) gets 0x4EEA_F034.
 
 The image in a candidate's 256x64 macro is the first 512 words of its A-MPDU.
 Line ``L`` of the macro holds word ``2L`` in lanes 0 to 3 and word ``2L+1`` in

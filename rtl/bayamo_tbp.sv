@@ -150,6 +150,7 @@ module bayamo_tbp
   logic [LINKS-1:0][7:0]  beat_keep;
   logic [LINKS-1:0]       beat_last;
   logic [LINKS-1:0]       beat_dest;
+  logic [LINKS-1:0]       beat_stray;
   logic [LINKS-1:0]       report_valid;
   logic [LINKS-1:0][63:0] report_data;
   logic [LINKS-1:0]       report_has_winner;
@@ -385,6 +386,7 @@ module bayamo_tbp
       .beat_keep         (beat_keep[link]),
       .beat_last         (beat_last[link]),
       .beat_dest         (beat_dest[link]),
+      .beat_stray        (beat_stray[link]),
       .report_valid      (report_valid[link]),
       .report_data       (report_data[link]),
       .report_has_winner (report_has_winner[link]),
@@ -413,6 +415,7 @@ module bayamo_tbp
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),
     .beat_dest     (beat_dest),
+    .beat_stray    (beat_stray),
     .dma_cmd_valid (dma_cmd_valid),
     .dma_cmd_ready (dma_cmd_ready),
     .dma_cmd_data  (dma_cmd_data),

@@ -15,6 +15,7 @@ module tbp_dma_if
   output logic [LINKS-1:0][7:0]  beat_keep,
   output logic [LINKS-1:0]       beat_last,
   output logic [LINKS-1:0]       beat_dest,
+  output logic [LINKS-1:0]       beat_stray,
 
   output logic [LINKS-1:0]       dma_cmd_valid,
   input  logic [LINKS-1:0]       dma_cmd_ready,
@@ -90,6 +91,21 @@ module tbp_dma_if
       .out_valid (beat_valid[link]),
       .out_ready (beat_ready[link]),
       .out_data  (beat_out_data)
+    );
+
+    // beats judged against the reads open at the pins
+    tbp_dma_reads u_reads_pin (
+      .clk        (clk),
+      .rst        (hold),
+      .cmd_valid  (dma_cmd_valid[link]),
+      .cmd_ready  (dma_cmd_ready[link]),
+      .cmd_tail   (dma_cmd_data[link][46]),
+      .beat_valid (dma_tvalid[link]),
+      .beat_ready (dma_tready[link]),
+      .beat_dest  (dma_tdest[link]),
+      .beat_last  (dma_tlast[link]),
+      .link_take  (beat_valid[link] & beat_ready[link]),
+      .stray      (beat_stray[link])
     );
 
     assign beat_data[link] = beat_out_data[63:0];

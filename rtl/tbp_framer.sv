@@ -49,8 +49,7 @@ module tbp_framer
   output logic [1:0]                                release_ac,
   output logic                                      tail_done,
   output logic                                      done,
-  output logic                                      busy,
-  output logic                                      tail_error
+  output logic                                      busy
 );
 
   localparam int BEAT_W = BUDGET_W - 3;
@@ -178,7 +177,7 @@ module tbp_framer
       high_pad_end_q <= BEAT_W'((win_budget - BUDGET_W'(8)) >> 3);
       before_last_q <= BEAT_W'((win_budget - BUDGET_W'(9)) >> 3);
       last_keep_q <= last_keep;
-      single_fields_q <= {delim_crc({single_length, 2'b01}), single_length};
+      single_fields_q <= {delim_crc(delimiter_low(1'b1, single_length)), single_length};
     end
   end
 
@@ -243,7 +242,7 @@ module tbp_framer
     end
   end
 
-  assign low_word = ({32{single_q}} & {DELIM_SIGNATURE, single_fields_q, 2'b01})
+  assign low_word = ({32{single_q}} & {DELIM_SIGNATURE, single_fields_q[21:14], delimiter_low(1'b1, single_fields_q[13:0])})
                   | ({32{low_line}} & line_data[31:0])
                   | ({32{low_word_tail}} & tail_word0)
                   | ({32{low_pad}} & pad_masked[31:0]);
@@ -342,8 +341,7 @@ module tbp_framer
     .end1         (tail_end1),
     .has_one      (tail_has_one),
     .has_two      (tail_has_two),
-    .expect_beats (expect_beats),
-    .stray        (tail_error)
+    .expect_beats (expect_beats)
   );
 
   // end of the PPDU

@@ -39,6 +39,7 @@ module tbp_link
   input  logic [7:0]          beat_keep,
   input  logic                beat_last,
   input  logic                beat_dest,
+  input  logic                beat_stray,
 
   output logic                report_valid,
   output logic [63:0]         report_data,
@@ -91,8 +92,8 @@ module tbp_link
   logic [3:0]             locked;
   logic [3:0]             reporting;
   logic                   qm_error;
-  logic                   dma_error;
-  logic                   tail_error;
+  logic                   stage_beat;
+  logic                   tail_beat;
   logic                   lock_valid;
 
   // framer
@@ -225,7 +226,7 @@ module tbp_link
     .cmd_valid       (stage_cmd_valid),
     .cmd_ready       (stage_cmd_ready),
     .cmd_data        (stage_cmd_data),
-    .beat_valid      (beat_valid & ~beat_dest),
+    .beat_valid      (stage_beat),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
     .beat_last       (beat_last),
@@ -247,8 +248,7 @@ module tbp_link
     .ac_open         (ac_open),
     .locked          (locked),
     .reporting       (reporting),
-    .qm_error        (qm_error),
-    .dma_error       (dma_error)
+    .qm_error        (qm_error)
   );
 
   tbp_framer #(
@@ -277,7 +277,7 @@ module tbp_link
     .tail_cmd_valid    (tail_cmd_valid),
     .tail_cmd_ready    (tail_cmd_ready),
     .tail_cmd_data     (tail_cmd_data),
-    .tail_valid        (beat_valid & beat_dest),
+    .tail_valid        (tail_beat),
     .tail_ready        (tail_ready),
     .tail_data         (beat_data),
     .tail_keep         (beat_keep),
@@ -294,8 +294,7 @@ module tbp_link
     .release_ac        (end_ac),
     .tail_done         (tail_done),
     .done              (frame_done),
-    .busy              (frame_busy),
-    .tail_error        (tail_error)
+    .busy              (frame_busy)
   );
 
   // DMA commands, tail first
@@ -305,7 +304,10 @@ module tbp_link
   assign stage_cmd_ready = cmd_ready & ~tail_cmd_valid;
 
   // stream beats by tdest
-  assign beat_ready = beat_dest ? tail_ready : 1'b1;
+  // A stray is taken at once and dropped, so it never waits for the framer.
+  assign stage_beat = beat_valid & ~beat_dest & ~beat_stray;
+  assign tail_beat = beat_valid & beat_dest & ~beat_stray;
+  assign beat_ready = (beat_dest & ~beat_stray) ? tail_ready : 1'b1;
 
   // macros
   // Writes to the winner are also blocked in the cycle of its lock, before
@@ -436,7 +438,7 @@ module tbp_link
 
   assign events[0] = push_valid;
   assign events[1] = qm_error;
-  assign events[2] = dma_error | tail_error;
+  assign events[2] = beat_valid & beat_stray;
   assign events[3] = push_valid & push_data[40];
   assign events[4] = push_valid & push_data[41];
 

@@ -24,7 +24,7 @@ package tbp_pkg;
   localparam logic [1:0] AC_VO = 2'd3;
 
   localparam logic [7:0] DELIM_SIGNATURE = 8'h4E;
-  localparam logic [31:0] EOF_DELIMITER = 32'h4E9E_0001;
+  localparam logic [31:0] EOF_DELIMITER = 32'h4E79_0001;
 
   // priority rank, 3 is highest
   function automatic logic [1:0] ac_rank(input logic [1:0] ac);
@@ -37,6 +37,8 @@ package tbp_pkg;
   endfunction
 
   // delimiter CRC-8, bit 0 first
+  // The field is sent c7 first, so the register is complemented and
+  // reversed into bits 23:16 with c7 in bit 16.
   function automatic logic [7:0] delim_crc(input logic [15:0] bits);
     logic [7:0] c;
     logic feedback;
@@ -48,12 +50,20 @@ package tbp_pkg;
         c = c ^ 8'h07;
       end
     end
-    delim_crc = ~c;
+    for (int i = 0; i < 8; i++) begin
+      delim_crc[i] = ~c[7 - i];
+    end
+  endfunction
+
+  // The two high bits of the 14-bit length sit in bits 3:2, below the
+  // twelve low bits.
+  function automatic logic [15:0] delimiter_low(input logic eof, input logic [13:0] length);
+    delimiter_low = {length[11:0], length[13:12], 1'b0, eof};
   endfunction
 
   function automatic logic [31:0] delimiter(input logic eof, input logic [13:0] length);
     logic [15:0] low;
-    low = {length, 1'b0, eof};
+    low = delimiter_low(eof, length);
     delimiter = {DELIM_SIGNATURE, delim_crc(low), low};
   endfunction
 

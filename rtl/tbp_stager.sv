@@ -45,8 +45,7 @@ module tbp_stager
   output logic [3:0]                                ac_open,
   output logic [3:0]                                locked,
   output logic [3:0]                                reporting,
-  output logic                                      qm_error,
-  output logic                                      dma_error
+  output logic                                      qm_error
 );
 
   localparam int WORD_W = PREFIX_W - 2;
@@ -332,7 +331,7 @@ module tbp_stager
 
   // staging read command
   assign issue = (state_q == STAGE) & ~abort & ~stage_hold & ~cmd_valid & ~read_open_q & (remaining_q != 11'd0);
-  assign read_close = beat_valid & beat_last & read_open_q;
+  assign read_close = beat_valid & beat_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,14 +368,6 @@ module tbp_stager
 
   assign cmd_data = {10'd0, cmd_entry_q, cmd_ac_q, 1'b0, 5'd0, cmd_length_q, cmd_address_q};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dma_error <= 1'b0;
-    end else begin
-      dma_error <= beat_valid & ~read_open_q;
-    end
-  end
-
   // beat words, lanes past tkeep cleared
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -387,7 +378,7 @@ module tbp_stager
   assign beat_low = beat_data[31:0] & beat_mask[31:0];
   assign beat_high = beat_data[63:32] & beat_mask[63:32];
   assign beat_pair = beat_keep[4];
-  assign beat_write = beat_valid & read_open_q & ~read_cancel_q & ~abort;
+  assign beat_write = beat_valid & ~read_cancel_q & ~abort;
   assign beat_final = beat_write & beat_last & (remaining_q == 11'd0);
 
   // image writer

@@ -251,7 +251,7 @@ module tbp_tail_fetch
 
   // delimiter queue, head in entry 0
   assign delim_push = walk_q & held_valid_q;
-  assign delim_in = {delim_crc({held_q[13:0], 2'b00}), held_q[13:0]};
+  assign delim_in = {delim_crc(delimiter_low(1'b0, held_q[13:0])), held_q[13:0]};
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -279,6 +279,6 @@ module tbp_tail_fetch
   end
 
   assign delim_valid = delim_count_q != 3'd0;
-  assign delim_word = {DELIM_SIGNATURE, delim_q[0][21:14], delim_q[0][13:0], 2'b00};
+  assign delim_word = {DELIM_SIGNATURE, delim_q[0][21:14], delimiter_low(1'b0, delim_q[0][13:0])};
 
 endmodule

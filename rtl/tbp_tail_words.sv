@@ -27,8 +27,7 @@ module tbp_tail_words
   output logic               end1,
   output logic               has_one,
   output logic               has_two,
-  output logic               expect_beats,
-  output logic               stray
+  output logic               expect_beats
 );
 
   localparam int DEPTH = 8;
@@ -50,12 +49,12 @@ module tbp_tail_words
   logic [3:0]              count_next;
   logic [DEPTH-1:0][32:0]  word_next;
 
-  // beats of this PPDU's reads still to come
+  // Beats come only for reads that the pins have taken, strays being
+  // dropped on the way, so every beat here belongs to this PPDU's reads.
   assign expect_beats = ended_q != reads;
-  assign tail_ready = ~expect_beats | drop | (room_q & (~first_q | delim_valid));
+  assign tail_ready = drop | (room_q & (~first_q | delim_valid));
   assign take = tail_valid & tail_ready;
-  assign accept = take & expect_beats & ~drop;
-  assign stray = tail_valid & ~expect_beats;
+  assign accept = take & ~drop;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -63,7 +62,7 @@ module tbp_tail_words
       first_q <= 1'b1;
       opening_q <= 1'b1;
     end else begin
-      if (take & expect_beats & tail_last) begin
+      if (take & tail_last) begin
         ended_q <= ended_q + COUNT_W'(1);
       end
       if (accept) begin
