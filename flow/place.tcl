@@ -11,6 +11,42 @@ set placement_density $::env(PLACE_DENSITY)
 
 # A quick placement gives the flops' places for the chain order.
 global_placement -density $placement_density
+
+# Link 2's stager decodes the descriptor's AC, length and valid in the cycle
+# after their pin registers, so those 17 registers go to the stager's length
+# registers before the chains are ordered. Left where the quick placement
+# put them, one stood 67 um away in the 1.2 GHz level, tied there by its
+# scan neighbours.
+set length_registers {}
+set descriptor_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {g_link\[2\].u_link.u_stager.entry_length_q*} $name]} {
+    lappend length_registers $inst
+  } elseif {[regexp {^g_link\[2\]\.u_desc_pin\.(out_data\[(\d+)\]|out_valid)(\$|$)} $name -> field bit]
+            && ($bit eq "" || $bit < 16)} {
+    lappend descriptor_registers $inst
+  }
+}
+if {[llength $descriptor_registers] != 17 || ![llength $length_registers]} {
+  error "place: [llength $descriptor_registers] of link 2's 17 descriptor registers and\
+    [llength $length_registers] stager length registers found"
+}
+set length_x 0
+set length_y 0
+foreach inst $length_registers {
+  lassign [$inst getLocation] x y
+  incr length_x $x
+  incr length_y $y
+}
+set length_x [expr {$length_x / [llength $length_registers]}]
+set length_y [expr {$length_y / [llength $length_registers]}]
+foreach inst $descriptor_registers {
+  $inst setLocation $length_x $length_y
+}
+puts "descriptor registers: [llength $descriptor_registers] moved to link 2's\
+  [llength $length_registers] stager length registers"
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 global_placement -timing_driven -density $placement_density -incremental
