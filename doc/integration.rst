@@ -172,7 +172,7 @@ too. The ECO revision signs off at its own budgets with setup slack
 Scan
 ----
 
-The block has 16 scan chains of 1,009 or 1,010 flops each on ``scan_in[15:0]``
+The block has 16 scan chains of 1,012 or 1,013 flops each on ``scan_in[15:0]``
 and ``scan_out[15:0]``, with ``scan_en`` as the shift enable. Shift is timed
 at 200 MHz. Each chain's first flop lies within 20 um of its ``scan_in`` pin
 (at most 11.8 um in any level), and the chain on ``scan_in[9]`` ends with the

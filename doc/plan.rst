@@ -587,10 +587,10 @@ about 86,400 cells rather than 80,000. Cells are counted as the flow counts
 them, without taps, fillers and decaps. The figures are from the base
 sign-off of commit 2db696a, recorded in runs/signoff.csv (run record "Closure
 of the base: hold repair by class"). Synthesis gave 76,707 cells, and the
-layout steps added the rest. The block has 16,157 flops where about 20,000
-were expected, and 16,152 of them are scan flops, in chains of 1,009 or
-1,010. ENTRIES stays 24 and the RTL stays frozen, so this is the size that
-the block keeps.
+layout steps added the rest. The block had 16,157 flops where about 20,000
+were expected, and 16,152 of them were scan flops. ENTRIES stays 24. Each
+link's count of DMA reads at the pins (release 1.6) brought the flops to
+16,211, of which 16,206 are scan flops in chains of 1,012 or 1,013.
 
 =================================== ========== ======================================
 Class                               Cells      Added by
@@ -815,7 +815,7 @@ the budget unit fill the rows below, with the framer and the PHY registers
 along the south edge. The channels stay 10 um wide, because each carries the
 278 signal pins of two facing image macros on M4, and the halos stay 2 um.
 
-The TX DMA now enters from the east into all three links' stagers. Its 846
+The TX DMA now enters from the east into all three links' stagers. Its 903
 pin registers are held in a strip 11.2 um wide against the east edge
 (x = 204.3 to 215.6 um, y = 28 to 83 um, 618 um2). The strip spans the height
 of the descriptor macros, where the stagers' write paths to the macros start,
@@ -834,8 +834,8 @@ release 1.3 took the base's PHY band of 10.8 um and the released DMA region
 the rows just above them were 96% full, the DMA region was 24% full, and the
 repaired global routes missed setup by 81.2 ps on TX DMA inputs (an x1 input
 mux on a 27 fF detour) and by 34.6 ps on a fit check. Each region is
-therefore sized for its registers, the bands at 38% and the DMA strip at 50%
-of their area. That gave -7.8 ps on one fit check endpoint on the repaired
+therefore sized for its registers, the bands at 38% and the DMA strip at about
+half of their area (53% since each link counts its DMA reads at the pins). That gave -7.8 ps on one fit check endpoint on the repaired
 global routes and +11.6 ps after detailed routing (run record "Release 1.3:
 port registers at the pins"). The regions now take 1,245 um2 of the 18,362 um2
 of cell rows instead of 3,130 um2, so the other cells fill 67% of the rows
@@ -1000,7 +1000,7 @@ Link 2's QM ac and length registers    every level      within 50 um of the
                                                         registers
 ====================================== ================ ==========================
 
-The chains keep 1,009 or 1,010 flops and no flop is added, which the check
+The chains keep 1,012 or 1,013 flops and no flop is added, which the check
 holds by counting the flops of the routed layout against the floorplan's.
 The TX DMA pin registers stay where the base has them because the ECO moves
 only the pins, on a frozen tree. Link 2's QM descriptor registers stay beside

@@ -2,7 +2,7 @@
 # east edge beside link 2's macros, and the pins lie in the lower half of the
 # edge beside them, so that each pin net stays within the strip's height.
 # The detailed placer keeps other cells out of a region, so the strip is
-# sized for the registers alone (309 um2 of 846 flops, half of its area).
+# sized for the registers alone (330 um2 of 903 flops, 53% of its area).
 # The rows between it and link 2's macros then hold the registers' input
 # muxes and the second stage.
 set dma_strip_width 11.232
