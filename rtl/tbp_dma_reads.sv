@@ -87,8 +87,8 @@ module tbp_dma_reads
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < DEPTH; j++) begin
-      if (link_take & (j + 1 < int'(flag_count_q))) begin
-        flag_q[j] <= flag_q[j + 1];
+      if (link_take & (j + 1 < DEPTH) & (j + 1 < int'(flag_count_q))) begin
+        flag_q[j] <= flag_q[(j + 1) % DEPTH];
       end else if (beat_q & (j == int'(flag_count_q) - int'(link_take))) begin
         flag_q[j] <= beat_stray;
       end
