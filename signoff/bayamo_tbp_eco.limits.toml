@@ -16,11 +16,11 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 # The requirement's limit on changed cells: at most 2% of the base's own
-# 87,814 standard cells, rounded down (1,756), added, resized or moved. The
+# 87,881 standard cells, rounded down (1,757), added, resized or moved. The
 # bound follows the routed base that the ECO starts from, as make eco-check
 # computes it. The frozen check counts a cell that is both moved and resized
 # once for each, so this sum is never below the count of changed cells.
 [[goal]]
 figure = "changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1756
+max = 1757
