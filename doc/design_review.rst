@@ -578,3 +578,94 @@ gate models, the clock step and the release 1.4 records read for facts. Rows
        with violations left stops.
      - ``make eco`` and the ECO revision's sign-off in the run record (r1
        to r4). Passes.
+
+Delimiter and stray beat review
+-------------------------------
+
+The release 1.6 change (the delimiter's CRC order and length layout, and
+stray beats judged at the DMA pins) was reviewed on its RTL and documents,
+with the first layouts of the three levels read for figures. Rows 43 and 44
+cover the changes, rows 45 and 46 what the review found, and rows 47 to 49
+what the new layouts and their checks needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Change: every delimiter carried its CRC bit-reversed (EOF padding
+       0x4E9E_0001 for 0x4E79_0001) and its length as one field in bits
+       15:2, so a standard receiver could parse no A-MPDU.
+     - high
+     - The CRC field is the complement of the register, reversed, and the
+       length's two high bits stand in bits 3:2 (IEEE Std 802.11, subclauses
+       "A-MPDU format" and "CRC calculation for HT-SIG"), in the image, tail
+       and S-MPDU delimiters alike.
+     - ``+test=directed`` (delimiters by value), the model's self-check, and
+       a comparison of all 22,910 delimiters (lengths 0 to 11,454, both EOF
+       values) with a polynomial-division model. Passes.
+   * - 44
+     - Change: strays one to three cycles before a staging command, behind
+       tail beats, or before the first tail command were taken as data, and
+       two strays on consecutive edges counted once.
+     - high
+     - Each beat is judged against the reads that the pins have opened, a
+       command at the beat's own edge included, and the link drops and
+       counts strays in one place.
+     - ``+test=errors`` (strays at exact edges, and strays through every
+       place of the stream registers), sign-off's mutants, and a random
+       bench of the DMA interface (1,641,950 beats, 577,102 strays, 110,379
+       commands and beats of one kind at one edge, resets in mid-read).
+       Passes.
+   * - 45
+     - The scan chain lengths (1,009 or 1,010), the flop count and the
+       compact DMA strip's fill (846 registers, half its area) no longer
+       hold, so a test program built from the integration notes would shift
+       the wrong length.
+     - medium
+     - The figures follow the layouts: chains of 1,012 or 1,013, 16,211
+       flops, 903 registers in the strip at 53%.
+     - The floorplan check's chain and flop counts of every level. Passes.
+   * - 46
+     - The RTL puts one gate between ``dman_tvalid`` or ``dman_cmd_ready``
+       and the new event registers, but synthesis shares the pin stage's
+       handshake gates, giving two or three gates in the base and the
+       1.2 GHz level, on the inputs whose budget the ECO raises to 50%.
+     - low
+     - None: in every routed layout those paths have 90 to 146 ps more
+       slack than the worst existing TX DMA input path.
+     - The ECO revision's sign-off at the after-ECO budgets. Passes.
+   * - 47
+     - The first 1.2 GHz layout of the new netlist left one of link 2's
+       descriptor registers 67.5 um from the stager (the rule allows 50),
+       tied there by its scan neighbours after the quick placement.
+     - medium
+     - The 17 registers start at the stager's length registers before the
+       chains are ordered (placement step).
+     - The floorplan check of every level. Passes.
+   * - 48
+     - The first ECO on the new base kept 1,400 to 1,700 router violations
+       where the 426 TX DMA nets turn upward into the register region,
+       because the base had filled the rows below the region's lower edge
+       with the DMA stages' logic.
+     - high
+     - A soft blockage keeps the global placer out of the 6 um below the
+       region's lower edge in the base (and the 1.2 GHz level, which shares
+       its regions).
+     - ``make eco`` (which stops on leftover violations), the routed check
+       of the ECO and its sign-off. Passes.
+   * - 49
+     - The read unit's flag queue read one place past its end under a count
+       above 4, which never occurs, and the reference gives an unknown
+       there. The equivalence check lets such an unknown take any value and
+       wants the netlist to match each, so it found no relation between the
+       registers of the routed base and of the ECO revision.
+     - medium
+     - The top place never shifts, and every index stays in range.
+     - ``make equivalence`` and its ``eco-``, ``compact-`` and ``fast-``
+       forms on the new layouts. Passes.

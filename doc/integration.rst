@@ -94,11 +94,12 @@ periods. A master on a 550 MHz clock of its own could run on the other
 outputs one ``clk`` period after they launch, which uses up the whole budget.
 
 The block's registers sit behind its clock tree. The timing models carry that
-insertion delay as clock tree arcs: 188 to 240 ps at SS and 116 to 161 ps at
-FF from an ideal edge at the ``clk`` pin (release 1.5). The top's clock tree
-must allow for it. Timed against an ideal edge at the pin with no delay
-outside, the inputs would need up to 165 ps (SS) and 108 ps (FF) of hold
-from the top (``axil_rready``), which a balanced tree removes.
+insertion delay as clock tree arcs: 188 to 236 ps at SS and 119 to 153 ps at
+FF from an ideal edge at the ``clk`` pin (release 1.6 base). The top's clock
+tree must allow for it. Timed against an ideal edge at the pin with no delay
+outside, the inputs would need over 100 ps of hold from the top (165 ps at SS
+and 108 ps at FF in release 1.5, at ``axil_rready``), which a balanced tree
+removes.
 
 Resets
 ------
@@ -161,13 +162,13 @@ Every port in scan shift        clk      40% of    40% of
                                          5 ns      5 ns
 =============================== ======== ========= ==========
 
-The base of release 1.5 signs off at its budgets with setup slack +19.2 ps at
-SS, hold slack +9.7 ps at FF and the port registers within 13.6 ps of the
+The base of release 1.6 signs off at its budgets with setup slack +18.7 ps at
+SS, hold slack +8.6 ps at FF and the port registers within 17.6 ps of the
 mean (sign-off, SS). Its layout was made for the PHY's 65% from the start, because the ECO
 can touch neither the PHY pins nor their registers, and it meets that budget
 too. The ECO revision signs off at its own budgets with setup slack
-+6.5 ps at SS, hold slack +6.2 ps at FF and the port registers within
-15.3 ps of the mean. Its worst paths at both corners are TX DMA inputs.
++6.1 ps at SS, hold slack +7.7 ps at FF and the port registers within
+18.7 ps of the mean. Its worst paths at both corners are TX DMA inputs.
 
 Scan
 ----
@@ -175,7 +176,7 @@ Scan
 The block has 16 scan chains of 1,012 or 1,013 flops each on ``scan_in[15:0]``
 and ``scan_out[15:0]``, with ``scan_en`` as the shift enable. Shift is timed
 at 200 MHz. Each chain's first flop lies within 20 um of its ``scan_in`` pin
-(at most 11.8 um in any level), and the chain on ``scan_in[9]`` ends with the
+(at most 10.4 um in any level), and the chain on ``scan_in[9]`` ends with the
 ``clk_reg`` flops behind its lockup latch. The lockup latches between clock branches are inside the block.
 ``scan_en`` must be held low in functional operation, and ``scan_out`` is
 then forced low. While ``scan_en`` is high every clock gate is open,
@@ -199,9 +200,9 @@ and each macro channel has a pair of 1.0 um straps of its own. The abstract
 blocks M1 to M9 over the whole die, so the top connects to the straps from
 above, through V9 from the Pad layer, and routes nothing across the block.
 
-The block draws 74.1 mW at SS in the functional workload (sign-off of release
-1.5, base and ECO revision alike; compact level 73.3 mW, 1.2 GHz level
-75.9 mW). Each memory macro is clocked only in the cycles of its own
+The block draws 73.9 mW at SS in the functional workload (sign-off of release
+1.6, base and ECO revision alike; compact level 73.5 mW, 1.2 GHz level
+76.2 mW). Each memory macro is clocked only in the cycles of its own
 reads and writes, so the macros' clock pins draw 3.1 mW where they drew
 70.9 mW in release 1.4. Of the total, 48 mW is the specification's fixed
 power of the 24 macros (3.0 mW for each image memory and 1.0 mW for each
@@ -209,8 +210,8 @@ descriptor memory), which is an estimate, since the macros have no layout.
 Sign-off counts the clock-pin energy of the kit's memory views on top of it.
 
 The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
-net at SS with the functional workload. Sign-off measured 1.57% (9.9 mV) in
-the base and 1.60% in the ECO revision (release 1.4: 2.16% and 2.35%). It
+net at SS with the functional workload. Sign-off measured 1.39% (8.7 mV) in
+the base and 1.58% (10.0 mV) in the ECO revision in release 1.6. It
 holds every M9 strap at the ideal supply along its whole length, so the drop
 of the top's grid and bumps down to the straps adds to these figures. Where
 the chip as a whole is held to 3%, about 1.4% is left for the top. The drop
@@ -336,34 +337,37 @@ block (``scripts/long_nets.py``, written to ``long_nets.txt`` in the trial's
 check folder), and fails if a PHY pin is among them. No PHY pin is in the
 class in any level. From release 1.4 every level keeps each input's buffer
 at its pin and holds the pin's net from repair. The pins left in the class,
-from the trials of release 1.5:
+from the trials of release 1.6:
 
 ============ ============================================ =============== ==========
 Level        Pins                                         Net inside      Model
 ============ ============================================ =============== ==========
 Base, ECO    none
-Compact      none
-1.2 GHz      ``dma2_tkeep[4]``                            37 um           8.4 fF
+Compact      ``dma2_tdata[32]``, ``dma1_tdata[18]``,      21.8 to 35.3 um 5.0 to
+             ``dma0_tkeep[3]``, ``dma1_tdata[60]``,                       7.1 fF
+             ``dma0_tdata[39]``, ``dma1_tdata[3]``,
+             ``dma1_tkeep[6]``, ``dma0_tdest``,
+             ``dma1_tdata[4]``, ``dma1_tdata[21]``
+1.2 GHz      none
 ============ ============================================ =============== ==========
 
-In the 1.2 GHz level the net of ``dma2_tkeep[4]`` runs 37 um inside the
-block in the north-east corner, where the TX DMA pins and pin registers
-crowd. The
-compact level's four TX DMA pins of release 1.4 have left the class. On the
-long-net pin the model was pessimistic for setup by up to 1.2 ps and
-optimistic for hold by up to 1.3 ps in the trial, so a top should keep a few
-ps of hold margin on it or time it flat.
+In the compact level the TX DMA pin registers fill the exclusive strip along
+the east edge to 53%, so some input buffers stand 20 to 35 um from their pins
+beside it. On the one long-net pin that the trial sampled (``dma0_tkeep[3]``)
+the model was pessimistic for setup by up to 1.3 ps and optimistic for hold
+by up to 1.2 ps, so a top should keep a few ps of hold margin on those pins
+or time them flat.
 
 =========================================== ============ ============ ============ ============
 Figure (SS; FF)                             Base         ECO          Compact      1.2 GHz
 =========================================== ============ ============ ============ ============
 Block pins connected, without access        211, 0       211, 0       211, 0       211, 0
 Slacks compared at each corner              418          418          418          418
-Inputs in the long-net class, all pins      0            0            0            1
-Sampled pins over 5 fF                      0            0            0            1
-Largest setup difference (ps)               -0.6; -0.5   -0.7; -0.6   -0.6; -0.5   -1.2; -1.1
-Largest hold difference (ps)                +0.3; -0.4   +0.2; -0.2   +0.5; +0.5   +1.3; +1.2
-Worst top hold slack (ps)                   42.0; -5.1   58.2; -2.0   76.0; 4.8    79.5; 1.6
+Inputs in the long-net class, all pins      0            0            10           0
+Sampled pins over 5 fF                      0            0            1            0
+Largest setup difference (ps)               -0.7; -0.6   -0.7; -0.5   -1.3; -1.0   -0.7; -0.5
+Largest hold difference (ps)                -0.2; -0.2   +0.2; -0.3   +1.2; +1.1   +1.0; -0.4
+Worst top hold slack (ps)                   75.7; 6.6    67.1; 2.6    73.9; 26.2   60.1; -2.8
 =========================================== ============ ============ ============ ============
 
 Without derates and uncertainty the outputs still agree within 0.5 ps, and
@@ -373,13 +377,11 @@ the block's own derate in their check arcs (section Hand-off views).
 Not covered: the top has no fillers, no power grid check beyond global
 connection and no DRC beyond the router's, one top SPEF serves both corners,
 and the pins without arcs (``scan_en``, ``scan_out``) are not sampled. The
-figures come from ``make top-trial`` on each level's views of release 1.5
-(2026-12-26). The trial's top is not repaired for its own hold: the block's
-clock insertion at FF rose by about 14 ps in release 1.5 (mean register
-arrival 149.5 ps against 135.3 ps), with the tree that builds the macros'
-early arrival as skew, so the base's trial reads -5.1 ps at ``axil_wdata[7]`` at FF with the
-model and flat alike, where release 1.4's read +14.6 ps. A top balanced to
-release 1.4's models must balance its tree again.
+figures come from ``make top-trial`` on each level's views of release 1.6
+(2026-12-27). The trial's top is not repaired for its own hold, so its worst
+hold at FF follows each block's clock insertion: the 1.2 GHz level's trial
+reads -2.8 ps at ``axil_wdata[19]`` with the model and flat alike. A top
+balanced to an earlier release's models must balance its tree again.
 
 Compact level
 -------------
@@ -459,20 +461,19 @@ What changed against the base:
   its own. Trigger to first PSDU beat is still 12 cycles.
 - Every input's buffer stands at its pin, so no input of its models is in
   the long-net class.
-- The clock tree arcs of its models are about 201 to 264 ps at SS and 124
-  to 173 ps at FF for a sharp edge at the ``clk`` pin, against the base's
-  188 to 240 ps and 116 to 161 ps, so a top that balances its tree to the
-  base's models must balance it again.
+- The clock tree arcs of its models are about 198 to 269 ps at SS and 127
+  to 171 ps at FF for a sharp edge at the ``clk`` pin, against the base's
+  188 to 236 ps and 119 to 153 ps (release 1.6), so a top that balances its
+  tree to the base's models must balance it again.
 - The Liberty libraries are named ``bayamo_tbp_fast_ss`` and
   ``bayamo_tbp_fast_ff``. The cell is still ``bayamo_tbp``.
 
 ``make views-fast`` builds its views into ``build/views/fast``. Its 2,500
 slacks of 1,267 ports agreed with the block within 0.64 ps at SS and 0.52 ps
-at FF in release 1.2. In the top-level trial of release 1.5 at 0.833 ns the
-model and the flat top agreed within 1.3 ps on every sampled pin, the
-largest on the long-net pin ``dma2_tkeep[4]``. The level's timing, power and
-IR drop are in the run record "Release 1.5: power recovery by gated macro
-clocks".
+at FF in release 1.2. In the top-level trial of release 1.6 at 0.833 ns the
+model and the flat top agreed within 1.0 ps on every sampled pin. The
+level's timing, power and IR drop are in the run record "Release 1.6: 802.11
+delimiters, stray DMA beats and CI's routed gate".
 
 Figures and their runs
 ----------------------
@@ -480,6 +481,12 @@ Figures and their runs
 ================================================== =====================================
 Figures                                            Run
 ================================================== =====================================
+Release 1.6 timing, power and IR drop of all four  Run record "Release 1.6: 802.11
+layouts, scan chain lengths                        delimiters, stray DMA beats and CI's
+                                                   routed gate"
+Release 1.6 models, trial and long-net class       ``make views`` and ``make top-trial``
+                                                   for each layout on 2026-12-27, on
+                                                   the layouts of that record
 Release 1.5 timing, power, macro clocks and IR     Run record "Release 1.5: power
 drop of all four layouts                           recovery by gated macro clocks"
 Release 1.5 models, trial and long-net class       ``make views`` and ``make top-trial``

@@ -1,6 +1,71 @@
 Bayamo-TBP release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 mends five defects of the RTL and adds a CI gate. Every delimiter
+now carries the IEEE Std 802.11 CRC in its standard bit order and the 14-bit
+MPDU length in the VHT and HE layout, stray TX DMA beats are judged against
+the reads that the pins have opened and are dropped and counted one by one,
+and CI fails on negative routed slack or a router violation at every level.
+The base, the compact level and the 1.2 GHz level were laid out from the
+repaired RTL, and the ECO revision was made again by its script on the new
+base (run record "Release 1.6: 802.11 delimiters, stray DMA beats and CI's
+routed gate"). All four configurations passed the whole sign-off with
+``--record`` on commit 40462e5, one run at a time from a clean clone with 8
+or 6 cores a run (sign-off version 1.6d). ``make signoff --release`` in a
+clean checkout was not run for this release, so release 1.6 has no release
+run yet. Every step of ``make ci`` passed on the same layouts, the bench,
+coverage and mutants within the sign-off runs. A CI emulation from a clean
+clone with an empty ``HOME`` rebuilt the layouts and the ECO and passed every
+step up to the early sign-offs, where it was ended to leave the memory to the
+sign-off runs.
+
+============================ ============ ========= ========= ======== ====================================================================
+Configuration                Verdict      Setup, SS Hold, FF  Power    SHA-256 of the signed-off routed DEF
+============================ ============ ========= ========= ======== ====================================================================
+``bayamo_tbp``               SIGNOFF PASS +18.7 ps  +8.6 ps   73.9 mW  ``2cee7388353145ae598180fa294843f80620b8cee4f1288ceff9390da0bd70d5``
+``bayamo_tbp_eco``           SIGNOFF PASS +6.1 ps   +7.7 ps   73.9 mW  ``88304d54d60e539df37362978ee8130438ae7445b32e73b586eb72ef0986fed2``
+``bayamo_tbp_compact``       SIGNOFF PASS +14.0 ps  +9.7 ps   73.5 mW  ``4634b234eb611a500a852fc04ab47b902351e6cd6dfc5a11a7f56a92bfb193cc``
+``bayamo_tbp_fast``          SIGNOFF PASS +12.4 ps  +8.4 ps   76.2 mW  ``fe7aa6451c4fe85b36f822f68a8a48ef3477801634117d569f54e6133b1d4e4c``
+============================ ============ ========= ========= ======== ====================================================================
+
+What changed since release 1.5:
+
+- The delimiter's CRC field is the complement of the CRC-8 register in
+  reverse bit order, so that ``c[7]`` is sent first, and bits 15:0 are
+  ``{length[11:0], length[13:12], 0, EOF}``. The EOF padding delimiter is
+  0x4E79_0001. A receiver could parse no A-MPDU of release 1.5.
+- Each link's DMA pin stage judges every stream beat against the staging
+  read and the tail reads that the pins have opened, a command taken at the
+  beat's own edge included. A stray is dropped at the link, never reaches
+  the stager or the tail word queue, and counts once in DMA_ERRORS, also two
+  strays on consecutive edges. The block has 57 more flops, and the scan
+  chains have 1,012 or 1,013 flops.
+- ``make check-routed`` and its ``eco-``, ``compact-`` and ``fast-`` forms
+  fail CI on a negative setup or hold WNS at either corner and on any router
+  or antenna violation, unless signoff/pending lists the miss.
+- The placement step keeps link 2's descriptor registers beside the stager,
+  and the base keeps the band below its TX DMA register region free of logic
+  for the ECO's pin nets.
+- The ECO revision changed 872 cells in sign-off (866 in its own count) of its bound of 1,757 (2% of the new
+  base's 87,881) and closed in two repair rounds.
+- The specification states the cycle numbering, trigger ready after a
+  trigger of budget zero and after a PPDU, LINK_STATUS bit 12, when an entry
+  becomes complete, what holds an AC with an entry that no budget fits, when
+  a stray beat is counted, and that a beat taken at the edge of its command
+  belongs to that read.
+
+Weaknesses that stand:
+
+- Survivors 16 and 108 of sign-off's mutant draw (release 1.5's 15 and 108).
+- Ten TX DMA pins of the compact level in the models' long-net class
+  (integration notes).
+- Everything listed under release 1.5 below except the ECO's late closure,
+  the compact level's starting utilization and the 1.2 GHz level's long-net
+  pin, which have gone.
+
 Release 1.5
 -----------
 

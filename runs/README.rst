@@ -44,6 +44,22 @@ Run                        Stage reached WNS (ps) TNS    Hold (ps)  Overflow DRC
 2026-12-26 1.5 ECO, r2     detailed      +6.5     0      +6.5 (FF)  0        69 router 86,746
 2026-12-26 1.5 ECO, r3     detailed      +2.5     0      +6.5 (FF)  0        not run   86,746
 2026-12-26 1.5 ECO         sign-off      +6.5     0      +6.2 (FF)  0        0         86,752
+2026-12-26 1.6 base, r1    detailed      +18.8    0      +7.5 (FF)  0        not run   87,142
+2026-12-26 1.6 compact, r1 detailed      +25.5    0      +6.4 (FF)  0        not run   87,296
+2026-12-26 1.6 1.2 GHz, r1 detailed      +16.2    0      +8.7 (FF)  0        not run   88,502
+2026-12-26 1.6 base, r2    detailed      +20.2    0      +7.5 (FF)  0        not run   88,014
+2026-12-26 1.6 compact, r2 sign-off      +22.9    0      +9.0 (FF)  0        0         87,651
+2026-12-26 1.6 1.2 GHz, r2 detailed      +13.5    0      +8.2 (FF)  0        not run   87,615
+2026-12-26 1.6 ECO, r1     detailed      +7.0     0      -3.4 (FF)  0        1,665     88,065
+                                                                             router
+2026-12-26 1.6 base, r3    detailed      +14.7    0      +7.6 (FF)  0        not run   87,814
+2026-12-26 1.6 1.2 GHz, r3 detailed      +6.9     0      +9.6 (FF)  0        not run   88,600
+2026-12-26 1.6 ECO, r2     detailed      +8.9     0      +6.3 (FF)  0        not run   87,844
+2026-12-27 1.6 base, r4    detailed      +16.9    0      +7.1 (FF)  0        not run   89,135
+2026-12-27 1.6 base        sign-off      +18.7    0      +8.6 (FF)  0        0         87,881
+2026-12-27 1.6 ECO         sign-off      +6.1     0      +7.7 (FF)  0        0         87,972
+2026-12-27 1.6 compact     sign-off      +14.0    0      +9.7 (FF)  0        0         87,650
+2026-12-27 1.6 1.2 GHz     sign-off      +12.4    0      +8.4 (FF)  0        0         88,165
 ========================== ============= ======== ====== ========== ======== ========= ==========
 
 Synthesis and placement times are ideal clocks at SS. Routed figures are the
@@ -70,6 +86,15 @@ tree. The 1.2 GHz r1 asked the macros for 25 ps and put 225 hold buffers on
 macro inputs. The ECO's r1 signed off with 2.1 ps of hold, under the flow's
 6 ps; r2 met both margins but left 69 router violations, and r3 routed them
 again after its last repair and came back at 2.5 ps of setup.
+The rows marked 1.6 are release 1.6's layouts of the repaired RTL
+(2026-12-26-release-1.6.rst). The 1.2 GHz r1 failed the floorplan check on a
+descriptor register 67.5 um from the stager, and the compact r2, although
+signed off, was replaced with the RTL. The ECO's r1 on the r2 base kept 1,665
+router violations after its first round and was stopped. The r3 layouts and
+the ECO's r2 closed, but their netlists' equivalence with the RTL ended
+inconclusive because of an unknown in the RTL, which was mended. The base's
+r4 failed the floorplan check on another descriptor register, and its r5 is
+the released base.
 
 The records: first full flow (2026-12-24-first-route.rst), sign-off of the
 frozen RTL (2026-12-24-signoff.rst) and the closure of the base by hold class
