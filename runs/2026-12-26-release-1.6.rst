@@ -243,6 +243,7 @@ What failed or went unchecked
   wherever the report flags one, so an underrun with the DMA inside its
   contract passes in runs that do not measure throughput. The stray tests
   add their own no-underrun check.
-- The issue's example of the staging stray behind tail beats gives
-  0x28F82C02 as due, which the bench's memory contents cannot produce at any
-  address, so that test checks the bench's own first MPDU word instead.
+- The defect report for the staging stray behind tail beats gave
+  0x28F82C02 as the due first word, which the bench's memory contents cannot
+  produce at any address, so that test checks the bench's own first MPDU
+  word instead.
