@@ -258,9 +258,9 @@ a trigger, which the access point then sees as a missed response.
 A trigger is accepted only while the link's framer is idle and its report
 queue has room. ``phyn_trig_ready`` falls in the cycle after a trigger is
 accepted and rises again at the second edge after the PHY takes the PPDU's
-last beat. Where the PPDU's tail reads end later, which only happens after an
-underrun, it rises at the fifth edge after the pins take their last beat
-instead. After a trigger with ``B = 0`` it is high again in cycle 13.
+last beat, or at the fifth edge after the pins take the last beat of its tail
+reads where that is later, which only happens after an underrun. After a
+trigger with ``B = 0`` it is high again in cycle 13.
 
 Pipeline and latency
 --------------------
